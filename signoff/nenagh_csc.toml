@@ -89,6 +89,23 @@ from     = ["u_bridge_c.response_data", "u_bridge_c.response_ok"]
 gated_by = ["u_bridge_h.u_sync_acknowledge.q"]
 reason   = "response held from the acknowledge toggle until the next request"
 
+# ---------------------------------------------------------------- extra benches
+# Both benches carry the regional gate checker, which is bound inside the
+# block and so may not join the release bench. The second run of
+# hreset_repeat_tb stops core_clk at each cycle of the second AHB reset.
+[[extra_bench]]
+top       = "nenagh_csc_tb"
+files     = ["tb/nenagh_csc_tb.sv", "tb/gate_enable_check.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload", "+test=bubbles", "+test=carriers", "+test=core_reset",
+             "+test=hreset", "+test=clock_stopped"]
+
+[[extra_bench]]
+top       = "hreset_repeat_tb"
+files     = ["tb/hreset_repeat_tb.sv", "tb/gate_enable_check.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+clock=running", "+clock=stopping"]
+
 # ---------------------------------------------------------------- power
 [power]
 workload = "test=workload"
