@@ -133,45 +133,58 @@ them the same scan_clk, and the block is timed with one clock on both.
 
 The chip balances its clock to the mean arrival of each clock at the block's
 flops, the reference of the port budgets (section 5). Each flop counts
-midway between its early and late arrival with the 5% derates. Insertion is
-the latest late arrival at any flop or register-file clock pin. Both count
-from the clock port. The means are the sign-off figures of run 022, and the
-core_clk insertion at SS is that of the trunk plan of the same database.
-Insertion at TT and FF was not read again on run 022. The figures, in ps,
-are given in the following table.
+midway between its early and late arrival with the 5% derates. Earliest is
+the earliest early arrival and insertion the latest late arrival at any flop
+or register-file clock pin. All count from the clock port. The figures were
+measured by ``make handoff`` on the run 023 database, with the source SDC
+read as sign-off reads it, one corner a session, and are given in ps in the
+following table.
 
-========  =====  ======  ============  =========
-Clock     Mode   Corner  Mean arrival  Insertion
-========  =====  ======  ============  =========
-core_clk  func   SS      265.1         317.4
-core_clk  func   TT      197.1         \-
-core_clk  func   FF      159.9         \-
-hclk      func   SS      272.5         \-
-hclk      func   TT      191.6         \-
-hclk      func   FF      145.6         \-
-scan_clk  shift  SS      265.2         317.4
-scan_clk  shift  TT      197.1         \-
-scan_clk  shift  FF      159.7         \-
-========  =====  ======  ============  =========
+========  ======  =====  ========  ============  =========
+Clock     Corner  Sinks  Earliest  Mean arrival  Insertion
+========  ======  =====  ========  ============  =========
+core_clk  SS      6672   211.6     265.1         317.4
+core_clk  TT      6672   157.6     197.1         237.1
+core_clk  FF      6672   128.1     159.9         199.4
+hclk      SS      90     250.8     272.5         294.7
+hclk      TT      90     176.5     191.6         207.0
+hclk      FF      90     134.3     145.6         157.3
+========  ======  =====  ========  ============  =========
+
+In shift, scan_clk gives the registers of each port the same earliest, mean
+and latest arrival as the functional clock of that port, and its mean over
+both trees is 265.2 ps at SS, 197.1 ps at TT and 159.7 ps at FF. The latest sink at SS is a ctl flop
+(``u_bridge_c/acknowledge``), and at TT a trace-store register file.
 
 The registers on port paths lie within 34.3 ps of the scan_clk mean and the
 core_clk port registers within the sign-off limit of 50 ps of theirs
 (run 022). The core_clk skew over all sinks at SS is 68.5 ps (run 022), and
-the latency of each region is given in the trunk plan. The latest sink at SS
-is a ctl flop, at 317.4 ps.
+the latency of each region is given in the trunk plan.
 
 4.3 Scan clock at the two ports
 -------------------------------
 
 In shift the paths between the core_clk and hclk trees (the AHB-Lite bridge
 and its synchronizers) are timed within scan_clk with the same edge at both
-ports, so skew between the two ports comes off their hold slack. On the
-database of run 017 with constraints/shift.sdc (not read again on run 022),
-that slack is 6.5 ps from the
-hclk tree to the core_clk tree and 34.3 ps the other way at FF (47.4 ps and
-55.6 ps at SS). The chip balances its two scan clock paths so that scan_clk
-reaches the core_clk port at most 6.5 ps after and at most 34.3 ps before
-the hclk port.
+ports, so skew between the two ports comes off their slack. A core_clk port
+that is late takes the skew from the hold slack of the paths from the hclk
+tree to the core_clk tree, and an early one from the hold slack of the other
+direction. The worst slack of these paths on the run 023 database, measured
+by ``make handoff`` with constraints/shift.sdc one corner a session, is given
+in ps in the following table. It includes the 8 ps hold uncertainty of the
+SDC.
+
+======  ======================  ======================  ============
+Corner  Hold, hclk to core_clk  Hold, core_clk to hclk  Setup, least
+======  ======================  ======================  ============
+SS      45.2                    52.3                    9139.1
+TT      23.5                    40.6                    9393.5
+FF      8.2                     26.9                    9529.8
+======  ======================  ======================  ============
+
+The chip balances its two scan clock paths so that scan_clk reaches the
+core_clk port at most 8.2 ps after and at most 26.9 ps before the hclk port.
+FF binds in both directions.
 
 5 Port budgets
 ==============
@@ -374,7 +387,7 @@ Figure                           Basis
 ===============================  ==============================================
 timing through a register file   typical view at every corner, derated by 10%
                                  each way (early 0.90, late 1.10)
-insertion (section 4.2)          latest sink is a register-file clock pin
+insertion at TT (section 4.2)    latest sink is a register-file clock pin
 register-file power (section 8)  Liberty clock-pin energy, 4.9 mW a macro at
                                  1 GHz, plus 2 mW a macro of the sign-off
                                  limits (run 022)
@@ -389,36 +402,110 @@ take them as black boxes with their LEF pins, as the block's sign-off did.
 =================
 
 ``make handoff`` builds the views from the routed database into
-build/handoff, checks them and writes a summary there (README.txt). The views
-are given in the following table.
+build/handoff, checks them and writes a summary there (README.txt). It also
+measures the clock figures of sections 4.2 and 4.3 (clocks.txt), which the
+summary repeats. The views are given in the following table.
 
-====================  ==========================================================
-File                  Content
-====================  ==========================================================
-nenagh_csc.gds        Layout as sign-off judged it, register files empty.
-nenagh_csc.lef        Abstract, signal pins on M4 and M5, supply pins on M7,
-                      and M1 to M7 blocked.
-nenagh_csc_ss.lib     Timing model at SS, written in a session of its own from
-                      the functional constraints without set_driving_cell and
-                      without on-chip variation derates, which the chip applies.
-nenagh_csc_tt.lib     Timing model at TT, written in the same way.
-nenagh_csc_ff.lib     Timing model at FF, written in the same way.
-nenagh_csc.v          Gate-level netlist without supply pins or physical cells.
-nenagh_csc_pg.v       Gate-level netlist with VDD and VSS and all instances.
-nenagh_csc.spef       Parasitics of the routed database, for all corners.
-nenagh_csc_func.sdc   Stand-alone functional constraints from
-                      constraints/func.sdc, with the port-budget reference
-                      resolved to a register clock pin of the routed database,
-                      so that no file of the sign-off installation is read.
-nenagh_csc_shift.sdc  Stand-alone scan shift constraints from
-                      constraints/shift.sdc, resolved in the same way.
-====================  ==========================================================
+=======================  =======================================================
+File                     Content
+=======================  =======================================================
+nenagh_csc.gds           Layout as sign-off judged it, register files empty.
+nenagh_csc.lef           Abstract, signal pins on M4 and M5, supply pins on M7,
+                         and M1 to M7 blocked.
+nenagh_csc_ss.lib        Timing model at SS, written in a session of its own
+                         from the functional constraints without
+                         set_driving_cell and without on-chip variation
+                         derates, which the chip applies.
+nenagh_csc_tt.lib        Timing model at TT, written in the same way.
+nenagh_csc_ff.lib        Timing model at FF, written in the same way.
+nenagh_csc.v             Gate-level netlist without supply pins or physical
+                         cells.
+nenagh_csc_pg.v          Gate-level netlist with VDD and VSS and all instances.
+nenagh_csc.spef          Parasitics of the routed database, for all corners.
+nenagh_csc_func_ss.sdc   Stand-alone functional constraints at SS from
+                         constraints/func.sdc, with the port-budget reference
+                         resolved to a register clock pin of the routed
+                         database, so that no file of the sign-off installation
+                         is read.
+nenagh_csc_func_tt.sdc   The same at TT.
+nenagh_csc_func_ff.sdc   The same at FF.
+nenagh_csc_shift_ss.sdc  Stand-alone scan shift constraints at SS from
+                         constraints/shift.sdc, resolved in the same way.
+nenagh_csc_shift_tt.sdc  The same at TT.
+nenagh_csc_shift_ff.sdc  The same at FF.
+=======================  =======================================================
 
-``make handoff`` compares the stand-alone SDC with the source SDC on the
-routed block of run 023. The worst setup and hold slack of every mode and
-corner agree within 1.14 ps. On port paths alone they differ by up to
-2.66 ps at FF (output hold in func), over the 2 ps that the comparison
-allows, because each clock's budgets count from one register clock pin,
-which stands 1.9 to 2.1 ps from the FF mean while it matches the SS mean
-within 0.05 ps. The step therefore fails, and the views it has written are
-complete. A chip that times the block at FF should allow 3 ps on port hold.
+11.1 Stand-alone constraints
+----------------------------
+
+Sign-off counts each port budget from the register clock pin nearest the
+mean clock arrival, which it picks in every session with one corner loaded.
+That register differs between corners. A pin picked with SS, TT and FF
+loaded together stands 1.9 ps (core_clk) and 2.1 ps (scan_clk) after the FF
+mean, which moves port hold at FF by up to 2.7 ps.
+Each stand-alone SDC therefore holds at its own corner only. Its reference
+pins are measured in a session that loads that corner alone and reads the
+source SDC in the order of the sign-off timing, and the chip must time each
+corner with the file of that corner. The reference pins of run 023 are given
+in the following table.
+
+=====  ======  ========  ==================================================================
+Mode   Corner  Clock     Reference pin
+=====  ======  ========  ==================================================================
+func   SS      core_clk  ``u_datapath/u_rewrite/rewrite_data[481]$_SDFF_PP1_/CLK``
+func   TT      core_clk  ``u_datapath/u_ingress/write_inverted[355]$_DFF_P_/CLK``
+func   FF      core_clk  ``u_datapath/u_phase_model/offset[124]$_SDFFE_PP0P_/CLK``
+func   all     hclk      ``u_ahb_slave/hrdata[26]$_DFFE_PP_/CLK``
+shift  SS      scan_clk  ``u_datapath/u_ingress/write_inverted[423]$_DFF_P_/CLK``
+shift  TT      scan_clk  ``u_datapath/u_smoother/g_lane[4].u_lane/s1_pair[25]$_DFF_P_/CLK``
+shift  FF      scan_clk  ``u_slip_counters/slip_count[10]$_SDFFE_PP0P_/CLK``
+=====  ======  ========  ==================================================================
+
+Each pin lies within 0.04 ps of the mean at its corner, and sign-off picked
+the same pin in every session.
+
+11.2 Comparison with sign-off
+-----------------------------
+
+``make handoff`` times both modes at SS, TT and FF twice: with the source SDC
+on the routed database in openroad, as sign-off reads it, and with the
+stand-alone SDC of the same corner on the hand-off netlist in sta. Both read
+the SPEF and load one corner a session. Every worst slack, and the worst
+slack of the paths from inputs and to outputs, must agree within 2 ps. The
+results on the run 023 database are given in ps in the following table,
+as source against stand-alone, with the largest difference on port paths.
+
+=====  ======  =================  =============  ==========
+Mode   Corner  Setup              Hold           Port paths
+=====  ======  =================  =============  ==========
+func   SS      6.80 / 6.80        8.52 / 8.52    0.00
+func   TT      297.09 / 297.09    6.53 / 6.53    0.00
+func   FF      352.40 / 352.40    10.99 / 10.99  0.00
+shift  SS      1713.29 / 1713.29  8.52 / 8.52    0.00
+shift  TT      1773.20 / 1773.20  6.53 / 6.53    0.00
+shift  FF      1804.18 / 1804.18  8.21 / 8.21    0.00
+=====  ======  =================  =============  ==========
+
+The comparison was seen to fail on a bad input, on the same run 023
+database. The two FF files were replaced by the former stand-alone SDC of
+each mode, whose reference pin (``u_datapath/u_rewrite/rewrite_data[44]``) was
+picked with all three corners loaded, and the four FF timing steps and the
+comparison were run again through the make step runner. The comparison
+failed on func output hold (2.66 ps) and on shift input and output hold
+(2.13 ps each), with the pin 1.90 ps (core_clk) and 2.09 ps (scan_clk) after
+the FF mean. With the files of this section restored, the same steps passed
+with every difference at 0.00 ps.
+
+11.3 Timing model check
+-----------------------
+
+The timing models are compared with the flat block at their ports, and
+input setup, input hold and clock to output must agree within 8 ps. On the
+run 023 database the clock-to-output arcs of scan_out[1] and scan_out[2]
+are 8.3 to 9.3 ps more optimistic in the model than in the flat block at
+every corner, so the check fails and ``make handoff`` stops there, after
+every view is written and the SDC comparison has passed. Each of the two
+ports is driven by a buffer (``wire11611`` and ``wire11608``) placed about 87 um from
+its pin, and the model leaves out the resistance of that wire. Until the
+buffers are moved to the pins, a chip that times scan_out[1] and scan_out[2]
+with the models should add 10 ps to their clock-to-output delay.

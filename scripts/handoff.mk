@@ -83,32 +83,43 @@ $(HANDOFF)/lef_check.txt: | $(HANDOFF_WORK)/views.done
 	@cat $@
 
 # ---------------------------------------------------------------- stand-alone SDC
-$(HANDOFF_WORK)/sdc_%.done: | $(HANDOFF_WORK)/libraries.txt $(HANDOFF_SPEF)
-	$(call handoff_run,sdc_$*,MODE=$* $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
-	@touch $@
+# One file for each mode and corner, each measured in a session that loads
+# its corner alone, because the register nearest the mean clock arrival
+# differs between corners. Worst slack per mode and corner: the source SDC on
+# the database in openroad, as sign-off reads it, and the stand-alone SDC on
+# the hand-off netlist in sta. The source session also measures the clock
+# arrival at the registers.
+define handoff_sdc_rule
+$(HANDOFF_WORK)/sdc_$(1)_$(2).done: | $(HANDOFF_WORK)/libraries.txt $(HANDOFF_SPEF)
+	$$(call handoff_run,sdc_$(1)_$(2),MODE=$(1) CORNER=$(2) \
+	  $$(HANDOFF_ENV) $$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl)
+	@touch $$@
 
-# Worst slack per mode and corner: the source SDC on the database in openroad,
-# as sign-off reads it, and the stand-alone SDC on the hand-off netlist in sta.
-define handoff_slack_rule
-$(HANDOFF_WORK)/original_$(1)_$(2).txt: | $(HANDOFF_WORK)/sdc_$(1).done
+$(HANDOFF_WORK)/original_$(1)_$(2).txt: | $(HANDOFF_WORK)/sdc_$(1)_$(2).done
 	$$(call handoff_run,original_$(1)_$(2),VIEW=original MODE=$(1) CORNER=$(2) \
 	  $$(HANDOFF_ENV) $$(HANDOFF_OPENROAD) scripts/handoff_slack.tcl)
 
-$(HANDOFF_WORK)/handoff_$(1)_$(2).txt: | $(HANDOFF_WORK)/sdc_$(1).done $(HANDOFF_WORK)/views.done
+$(HANDOFF_WORK)/handoff_$(1)_$(2).txt: | $(HANDOFF_WORK)/sdc_$(1)_$(2).done $(HANDOFF_WORK)/views.done
 	$$(call handoff_run,handoff_$(1)_$(2),VIEW=handoff MODE=$(1) CORNER=$(2) \
 	  $$(HANDOFF_ENV) $$(HANDOFF_STA) scripts/handoff_slack.tcl)
 
-HANDOFF_SLACK += $(HANDOFF_WORK)/original_$(1)_$(2).txt $(HANDOFF_WORK)/handoff_$(1)_$(2).txt
+HANDOFF_ORIGINAL += $(HANDOFF_WORK)/original_$(1)_$(2).txt
+HANDOFF_SLACK    += $(HANDOFF_WORK)/original_$(1)_$(2).txt $(HANDOFF_WORK)/handoff_$(1)_$(2).txt
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(eval $(call handoff_slack_rule,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 $(HANDOFF)/sdc_check.txt: | $(HANDOFF_SLACK)
 	$(call handoff_run,sdc_check,python3 scripts/handoff_report.py sdc $(HANDOFF))
 	@cat $@
 
+$(HANDOFF)/clocks.txt: | $(HANDOFF_ORIGINAL)
+	$(call handoff_run,clocks,python3 scripts/handoff_report.py clocks $(HANDOFF))
+	@cat $@
+
 # ---------------------------------------------------------------- timing models
+# work/model.sdc comes from the functional SDC session at SS.
 define handoff_model_rule
-$(HANDOFF)/$(HANDOFF_NAME)_$(2).lib: | $(HANDOFF_WORK)/sdc_func.done
+$(HANDOFF)/$(HANDOFF_NAME)_$(2).lib: | $(HANDOFF_WORK)/sdc_func_SS.done
 	$$(call handoff_run,model_$(1),CORNER=$(1) $$(HANDOFF_ENV) $$(HANDOFF_OPENROAD) scripts/handoff_model.tcl)
 
 $(HANDOFF_WORK)/model_$(1).txt: | $(HANDOFF)/$(HANDOFF_NAME)_$(2).lib $(HANDOFF_WORK)/views.done
@@ -124,6 +135,6 @@ $(HANDOFF)/model_check.txt: | $(HANDOFF_MODEL)
 
 # ---------------------------------------------------------------- summary
 $(HANDOFF)/README.txt: | $(HANDOFF)/$(HANDOFF_NAME).gds $(HANDOFF)/lef_check.txt \
-                         $(HANDOFF)/sdc_check.txt $(HANDOFF)/model_check.txt
+                         $(HANDOFF)/sdc_check.txt $(HANDOFF)/clocks.txt $(HANDOFF)/model_check.txt
 	python3 scripts/handoff_report.py readme $(HANDOFF) $(ODB)
 	@cat $@

@@ -72,6 +72,25 @@ proc read_corner {corner {scene ""}} {
   }
 }
 
+# ---------------------------------------------------------------- reference pins
+# {clock pin} of every -reference_pin in an SDC file, as write_sdc or the
+# stand-alone SDC gives it. A clock with two pins stops the session.
+proc reference_pins {file} {
+  set channel [open [readable $file]]
+  set text [read $channel]
+  close $channel
+  set references {}
+  foreach line [split $text \n] {
+    if {[regexp {\-clock (?:\[get_clocks \{)?([^\s\}]+)(?:\}\])? .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+        stop "[file tail $file]: $clock has two reference pins, [dict get $references $clock] and $pin"
+      }
+      dict set references $clock $pin
+    }
+  }
+  return $references
+}
+
 # ---------------------------------------------------------------- sign-off analysis settings
 proc analysis_settings {} {
   set_operating_conditions -analysis_type on_chip_variation

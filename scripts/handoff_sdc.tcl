@@ -1,50 +1,35 @@
 # ============================================================================
-# handoff_sdc.tcl  Stand-alone SDC of one mode from the routed block
+# handoff_sdc.tcl  Stand-alone SDC of one mode and corner
 # ============================================================================
 
 source [file join [file dirname [info script]] handoff_common.tcl]
 
 set project  [file normalize [file join [file dirname [info script]] ..]]
 set mode     [setting MODE]
+set corner   [setting CORNER]
 set odb_file [readable [setting ODB]]
 set spef     [readable [setting SPEF]]
 set out      [setting HANDOFF]
 set work     [setting HANDOFF_WORK]
 set source   [readable $project/constraints/$mode.sdc]
-set corners  {SS TT FF}
 
 # ---------------------------------------------------------------- measured reference
-# The source SDC is read with every corner loaded, so that at_mean_arrival
-# picks the register nearest the mean at all of them. Sign-off reads it at
-# each corner alone and may pick another register at each.
-define_corners {*}$corners
-foreach corner $corners {
-  read_corner $corner $corner
-}
+# The source SDC is read as sign-off reads it, with this corner alone and the
+# parasitics before it, so that at_mean_arrival picks the same register. With
+# several corners loaded it ranks each register by its worst offset over all
+# of them, which can be 2 ps off the mean of a single corner.
+read_corner $corner
 read_db $odb_file
 set design [[ord::get_db_block] getName]
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+read_spef $spef
 
 set ::clock_tree_built 1
 cd $project
 source $source
-write_sdc $work/effective_$mode.sdc
+write_sdc $work/effective_${mode}_$corner.sdc
 
-set references {}
-set channel [open $work/effective_$mode.sdc]
-foreach line [split [read $channel] \n] {
-  if {[regexp {\-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-    if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
-      stop "$clock has two reference pins: [dict get $references $clock] and $pin"
-    }
-    dict set references $clock $pin
-  }
-}
-close $channel
-
-set channel [open $work/reference_$mode.txt w]
+set references [reference_pins $work/effective_${mode}_$corner.sdc]
+set channel [open $work/reference_${mode}_$corner.txt w]
 dict for {clock pin} $references {
   puts $channel [list $clock $pin]
 }
@@ -164,7 +149,7 @@ proc resolve {source variant references header} {
       }
       set pin [dict get $references $clock]
       dict set outside $name "-clock $clock -reference_pin \[get_pins {$pin}\]"
-      lappend result {*}$pending {*}[wrap_comment "Budgets on $clock count from $pin, the register clock pin nearest the mean arrival of $clock at SS, TT and FF."]
+      lappend result {*}$pending {*}[wrap_comment "Budgets on $clock count from $pin, the register clock pin nearest the mean arrival of $clock at $::corner."]
       set pending {}
       continue
     }
@@ -228,13 +213,20 @@ if {![regexp {^# \S+\s+(.+)$} $title -> description]} {
   stop "[file tail $source] has no banner title"
 }
 
-set name ${design}_$mode.sdc
-set channel [open $out/$name w]
-puts -nonewline $channel [resolve $source handoff $references [banner $name "$description, stand-alone" $source]]
+# ---------------------------------------------------------------- stand-alone SDC of this corner
+# The port budgets of this file hold at its own corner. The other corners
+# have files of their own, because the register nearest the mean differs.
+set name ${design}_${mode}_[string tolower $corner].sdc
+set channel [open $out/$name.partial w]
+puts -nonewline $channel [resolve $source handoff $references [banner $name "$description at $corner" $source]]
 close $channel
+file rename -force $out/$name.partial $out/$name
 puts "sdc: $out/$name"
 
-if {$mode eq "func"} {
+# ---------------------------------------------------------------- model constraints
+# The model variant has no reference pin, so it is the same at every corner
+# and is written by the functional session at SS alone.
+if {$mode eq "func" && $corner eq "SS"} {
   set channel [open $work/model.sdc w]
   puts -nonewline $channel [resolve $source model $references [banner model.sdc "Port view of $design for timing models" $source]]
   close $channel
@@ -242,5 +234,5 @@ if {$mode eq "func"} {
 }
 
 dict for {clock pin} $references {
-  puts [format "reference: %-9s %s" $clock $pin]
+  puts [format "reference: %-9s %-3s %s" $clock $corner $pin]
 }

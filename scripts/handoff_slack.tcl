@@ -41,9 +41,14 @@ if {$view eq "original"} {
 if {$view eq "handoff"} {
   read_verilog [readable $out/$design.v]
   link_design $design
-  read_sdc [readable $out/${design}_$mode.sdc]
+  read_sdc [readable $out/${design}_${mode}_[string tolower $corner].sdc]
   analysis_settings
   read_spef $spef
+}
+
+# ---------------------------------------------------------------- clock arrival
+if {$view eq "original"} {
+  source [file join [file dirname [info script]] handoff_clocks.tcl]
 }
 
 # ---------------------------------------------------------------- figures
@@ -52,18 +57,19 @@ foreach {name value} [slack_figures] {
   puts $channel [list slack $name $value]
 }
 
-# Where the hand-off reference pin stands against the mean that sign-off
-# measures at this corner, for the report.
+# Where the reference pin of the stand-alone SDC stands against the mean that
+# sign-off measures at this corner, and which pin sign-off took, for the
+# report.
 if {$view eq "original"} {
-  set references [open [readable $work/reference_$mode.txt]]
-  foreach line [split [string trim [read $references]] \n] {
-    lassign $line clock pin
+  write_sdc $work/source_${mode}_$corner.sdc
+  set chosen [reference_pins $work/source_${mode}_$corner.sdc]
+  dict for {clock pin} [reference_pins $out/${design}_${mode}_[string tolower $corner].sdc] {
     set mean [mean_clock_arrival $clock]
     set early [get_property [get_pins $pin] arrival_min_rise]
     set late  [get_property [get_pins $pin] arrival_max_rise]
-    puts $channel "reference $clock $pin $mean [expr {($early + $late) / 2.0}]"
+    set source_pin [expr {[dict exists $chosen $clock] ? [dict get $chosen $clock] : "-"}]
+    puts $channel "reference $clock $pin $mean [expr {($early + $late) / 2.0}] $source_pin"
   }
-  close $references
 }
 close $channel
 file rename -force $report.partial $report
