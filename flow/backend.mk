@@ -12,7 +12,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 # The global router gives clock nets that drive no register (the trunk, the
 # gates' inputs and the upper levels of each tree) a layer range of their
-# own. M6 and M7 are the thickest layers under the block's supply pins.
+# own. M6 and M7 have about 60% of the resistance per um of M4 and M5, and
+# M7 is also the layer of the block's supply pins.
 export MIN_CLK_ROUTING_LAYER = M6
 
 # SDC_FILE is unset by the time POST_CTS_TCL runs.
@@ -22,6 +23,9 @@ export NENAGH_SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 # An input gates the phm clock ahead of the port budgets' reference pin, and
 # report_checks -from such an input does not end.
 export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------- global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # ---------------------------------------------------------------- finishing
 # Static IR drop is judged at sign-off with 2 mW a register file, so the

@@ -244,9 +244,11 @@ foreach iterm [::clock_plan::sink_pins $bus_clock_net] {
 lappend clock_nets $bus_root_net
 
 # ---------------------------------------------------------------- trunk wiring rule
-# Trunk nets take double width and spacing on M6 and M7.
+# Trunk nets take double spacing on M6 and M7 at the minimum width. The DRC
+# deck forbids an even multiple of the minimum width there (M6.W.3, M7.W.3),
+# so a double-width rule is not used.
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+  create_ndr -name clock_trunk -spacing {M6 *2 M7 *2}
 }
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net [$block getNets] {
@@ -262,10 +264,11 @@ $bus_clock_net setNonDefaultRule $trunk_rule
 # the trunk above them is left as placed.
 set clock_net_names {}
 foreach net $clock_nets { lappend clock_net_names [$net getName] }
-# Clusters of up to 30 sinks within 80 um, with levels balanced, spread the
-# regions' arrivals least.
+# Clusters of up to 30 sinks within 60 um, with levels balanced, spread the
+# regions' arrivals least. At 80 um a vit leaf net reached 62.7 ps of slew at
+# TT, against the 60 ps limit.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -clk_nets $clock_net_names -root_buf $::clock_plan::trunk_cell \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 80 -balance_levels \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -balance_levels \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
 utl::info FLW 957 "tree below: $clock_net_names"

@@ -6,8 +6,9 @@
 # work is found by query on 6_final.odb and its SPEF: core_clk sinks later
 # than the insertion target or with an edge near 60 ps at TT, endpoints with
 # less than 3 ps of hold slack, pins over their slew limit, output ports
-# without a buffer and nets whose rule gives M6 or M7 an even width. With nothing
-# found, the final views are copied to 7_eco unchanged.
+# without a buffer, nets whose rule gives M6 or M7 an even width, and hold
+# cells that the endpoints they serve no longer need. With nothing found, the
+# final views are copied to 7_eco unchanged.
 set results $::env(RESULTS_DIR)
 set block_name 7_eco
 
@@ -91,6 +92,101 @@ foreach mode {func shift clock_tt} {
 }
 utl::info FLW 975 "[dict size $setup_misses] setup endpoints below zero over both modes, left to sign-off's report"
 
+# ---------------------------------------------------------------- hold recovery
+# A hold cell that reaches only endpoints is taken out when every endpoint
+# that it serves keeps the flow's own 20 ps hold margin without it, now on
+# extracted wires, in func and shift at SS, TT and FF, each read as sign-off
+# reads it. One HB4 adds about 40 ps at FF, so an endpoint that lacked a few
+# ps at global route can stand 60 ps over zero. Each endpoint's slack is a
+# budget that every cell taken out on the way to it spends, so cells in
+# series are never both counted on one slack.
+set recovery_margin 20.0
+set sessions {}
+foreach mode {func shift} {
+  foreach corner {slow typical fast} {
+    set stem $::env(REPORTS_DIR)/7_eco_recovery_${mode}_$corner
+    file delete -force $stem.done
+    exec sh -c "env ECO_MODE=$mode ECO_CORNER=$corner ECO_TARGETS=$stem.txt \
+      $::env(OPENROAD_EXE) -no_init -threads 1 -exit [file join [file dirname [info script]] eco_recovery.tcl] \
+      > $::env(LOG_DIR)/7_eco_recovery_${mode}_$corner.log 2>&1; echo \$? > $stem.done" &
+    lappend sessions $stem
+  }
+}
+foreach stem $sessions {
+  while {![file exists $stem.done]} { after 5000 }
+  set channel [open $stem.done]
+  set status [string trim [read $channel]]
+  close $channel
+  if {$status ne "0"} {
+    utl::error FLW 989 "hold recovery session [file tail $stem] failed, log in $::env(LOG_DIR)"
+  }
+}
+
+set cell_facts {}
+set budgets {}
+foreach stem $sessions {
+  set session [file tail $stem]
+  set channel [open $stem.txt]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq ""} continue
+    switch [lindex $line 0] {
+      holdcell {
+        lassign $line - name delay driver served
+        dict set cell_facts $name served $served
+        dict set cell_facts $name delay $session $delay
+      }
+      holdend {
+        lassign $line - pin slack
+        dict set budgets $pin $session [expr {$slack - $recovery_margin}]
+      }
+      default {
+        utl::error FLW 990 "unread line in $stem.txt: $line"
+      }
+    }
+  }
+  close $channel
+}
+
+set ranked {}
+dict for {name facts} $cell_facts {
+  set room 1e9
+  set complete [expr {[dict size [dict get $facts delay]] == [llength $sessions]}]
+  foreach pin [dict get $facts served] {
+    foreach stem $sessions {
+      set session [file tail $stem]
+      if {![dict exists $budgets $pin $session] || ![dict exists $facts delay $session]} {
+        set complete 0
+        continue
+      }
+      set room [expr {min($room, [dict get $budgets $pin $session] - [dict get $facts delay $session])}]
+    }
+  }
+  if {$complete && $room >= 0} { lappend ranked [list $room $name] }
+}
+
+set recovered {}
+foreach entry [lsort -real -decreasing -index 0 $ranked] {
+  set name [lindex $entry 1]
+  set facts [dict get $cell_facts $name]
+  set fits 1
+  foreach pin [dict get $facts served] {
+    dict for {session delay} [dict get $facts delay] {
+      if {[dict get $budgets $pin $session] < $delay} { set fits 0 }
+    }
+  }
+  if {!$fits} continue
+  foreach pin [dict get $facts served] {
+    dict for {session delay} [dict get $facts delay] {
+      dict set budgets $pin $session [expr {[dict get $budgets $pin $session] - $delay}]
+    }
+  }
+  lappend recovered $name
+}
+utl::info FLW 991 "hold recovery: [llength $recovered] of [dict size $cell_facts] hold cells that reach only endpoints can go"
+set channel [open $::env(REPORTS_DIR)/7_eco_recovered.txt w]
+foreach name $recovered { puts $channel $name }
+close $channel
+
 # A leaf with a pin over the limit is split for all of its pins near it, since
 # the split buffer's own input load slows the pins that it leaves behind.
 # A leaf with no pin over the limit is left alone, because a split puts its
@@ -144,7 +240,8 @@ proc copy_final {} {
 }
 
 if {![dict size $late_drivers] && ![dict size $hold_pins] && ![dict size $slew_pins] &&
-    ![dict size $unbuffered] && ![llength $even_width_nets] && ![dict size $slow_clock_pins]} {
+    ![dict size $unbuffered] && ![llength $even_width_nets] && ![dict size $slow_clock_pins] &&
+    ![llength $recovered]} {
   utl::info FLW 976 "no late clock pin and no hold miss: 6_final copied to $block_name"
   copy_final
   exit 0
@@ -157,6 +254,26 @@ global_route -start_incremental
 
 set touched {}
 set port_serial 0
+
+# Each recovered cell's loads go back on its input net, which is routed again.
+set merged_nets {}
+set recovered_area 0.0
+foreach name $recovered {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set recovered_area [expr {$recovered_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  dict set merged_nets [$input_net getName] $input_net
+}
+utl::info FLW 992 [format "hold recovery: %d cells taken out, %.1f um2" [llength $recovered] $recovered_area]
 dict for {name master} $late_drivers {
   if {![dict exists $faster_cell $master]} {
     utl::warn FLW 977 "$name ($master) drives a late clock pin and has no faster cell listed"
@@ -314,6 +431,9 @@ foreach name $touched {
 }
 foreach net $even_width_nets {
   dict set rerouted [$net getName] $net
+}
+dict for {name net} $merged_nets {
+  dict set rerouted $name $net
 }
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {

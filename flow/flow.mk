@@ -31,9 +31,9 @@ FLOW_SYNTH_KEY     := $(call flow_key,$(shell yosys -V) $(FLOW_SYNTH_DONT_USE),d
 FLOW_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SYNTH_KEY) $(shell openroad -version) $(FLOW_DONT_USE),flow/macro_place.tcl flow/pin_place.tcl flow/power_grid.tcl flow/scan_swap.tcl)
 FLOW_PLACE_KEY     := $(call flow_key,$(FLOW_FLOORPLAN_KEY),flow/placement.tcl flow/port_registers.tcl flow/after_global_place.tcl flow/scan_stitch.tcl)
 FLOW_CTS_KEY       := $(call flow_key,$(FLOW_PLACE_KEY),flow/backend.mk flow/clock_trunk.tcl flow/clock_balance.tcl)
-FLOW_ROUTE_KEY     := $(call flow_key,$(FLOW_CTS_KEY),flow/backend.mk)
+FLOW_ROUTE_KEY     := $(call flow_key,$(FLOW_CTS_KEY),flow/backend.mk flow/global_route.tcl)
 FLOW_FINAL_KEY     := $(call flow_key,$(FLOW_ROUTE_KEY),flow/final_report.tcl)
-FLOW_ECO_KEY       := $(call flow_key,$(FLOW_FINAL_KEY),flow/eco.tcl flow/eco_query.tcl constraints/shift.sdc)
+FLOW_ECO_KEY       := $(call flow_key,$(FLOW_FINAL_KEY),flow/eco.tcl flow/eco_query.tcl flow/eco_recovery.tcl constraints/shift.sdc)
 
 # A stage runs its ORFS steps only when its stored key differs or its result
 # is gone.

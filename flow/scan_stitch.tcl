@@ -2,10 +2,10 @@
 # scan_stitch.tcl  Scan chains stitched by location
 # ============================================================================
 
-# Chains 0 to 13 take the core_clk flops and chains 14 and 15 the hclk flops,
-# with equal lengths within each domain. Each chain takes one vertical strip
-# of its domain's flops, runs up its west half and back down its east half,
-# and so starts and ends near the south edge where its ports are.
+# Chains 0 to 13 take the core_clk flops and chains 14 and 15 the hclk flops.
+# Each chain takes one vertical strip of its region's or domain's flops, runs
+# up its west half and back down its east half, and so starts and ends near
+# the south edge where its ports are.
 set block [ord::get_db_block]
 
 proc bus_term {name index} {
@@ -126,11 +126,189 @@ proc stitch {flops index} {
   $scan_out connect $previous
 }
 
+# ---------------------------------------------------------------- chains by clock region
+# Each core_clk chain stays within one regional gate's flops, so that no
+# shift path crosses the skew between two regions' trees. The 14 chains are
+# shared among the regions by their flop counts, and the regions are taken
+# from west to east. Ungated flops join the ctl chains.
+proc flop_region {flop} {
+  set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^u_gate_(\w+)/u_icg$} [[$driver getInst] getName] -> region]} {
+    return $region
+  }
+  return ctl
+}
+
+set regions {}
+foreach unit [dict get $units core] {
+  dict lappend regions [flop_region [lindex $unit 0]] $unit
+}
+
+set total 0
+set order {}
+dict for {region region_units} $regions {
+  set size 0
+  set sum_x 0.0
+  foreach unit $region_units {
+    incr size [llength $unit]
+    set sum_x [expr {$sum_x + [flop_x [lindex $unit 0]]}]
+  }
+  incr total $size
+  lappend order [list $region $size [expr {$sum_x / [llength $region_units]}]]
+}
+set order [lsort -real -index 2 $order]
+
+# Largest remainder, with at least one chain a region.
+set shares {}
+set remainders {}
+set given 0
+foreach entry $order {
+  lassign $entry region size
+  set exact [expr {14.0 * $size / $total}]
+  set count [expr {max(1, int(floor($exact)))}]
+  dict set shares $region $count
+  incr given $count
+  lappend remainders [list $region [expr {$exact - floor($exact)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$given >= 14} break
+  dict incr shares [lindex $entry 0]
+  incr given
+}
+
 set index 0
-foreach domain {core hclk} count {14 2} {
-  foreach flops [order_chains [dict get $units $domain] $count] {
+foreach entry $order {
+  set region [lindex $entry 0]
+  foreach flops [order_chains [dict get $regions $region] [dict get $shares $region]] {
     stitch $flops $index
-    utl::info FLW 921 "chain $index: [llength $flops] $domain flops"
+    utl::info FLW 921 "chain $index: [llength $flops] core_clk flops of $region"
     incr index
   }
 }
+foreach flops [order_chains [dict get $units hclk] 2] {
+  stitch $flops $index
+  utl::info FLW 921 "chain $index: [llength $flops] hclk flops"
+  incr index
+}
+if {$index != 16} {
+  utl::error FLW 923 "$index scan chains stitched, not 16"
+}
+
+# ---------------------------------------------------------------- scan port buffers
+# buffer_ports ran before the chains took the scan ports, so each port gets
+# its buffer here, beside its pin.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for {set index 0} {$index < 16} {incr index} {
+  set bterm [bus_term scan_in $index]
+  set port_net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+  set chain_net [odb::dbNet_create $block "scan_in_chain_$index"]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $chain_net
+  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+  $buffer setPlacementStatus PLACED
+}
+for {set index 0} {$index < 16} {incr index} {
+  set bterm [bus_term scan_out $index]
+  set chain_net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+  $buffer setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------- scan enable tree
+# Timing-driven global placement has already buffered scan_en. Its SE pins
+# are taken off those buffers and grouped on a 12 um grid, each group under a
+# BUFx4 at its centroid, and the groups of each 48 um tile under a BUFx12f.
+# Left to placement repair, the net kept leaf nets of 100 pins that broke the
+# slew limit in the smoother lanes once routed.
+set scan_enable_net [lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
+set scan_enable_net [[[$scan_enable_net getInst] findITerm Y] getNet]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set placement_buffers {}
+set scan_enable_pins {}
+set pending [list $scan_enable_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SE"} {
+      lappend scan_enable_pins $iterm
+    } elseif {[string match BUF* $master_name]} {
+      lappend placement_buffers $inst
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+proc scan_enable_buffer {name master_name pins} {
+  set block [ord::get_db_block]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_out"]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($sum_x / [llength $pins])}] [expr {round($sum_y / [llength $pins])}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set groups {}
+foreach iterm $scan_enable_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend groups [list [expr {$x / (12 * $dbu)}] [expr {$y / (12 * $dbu)}]] $iterm
+}
+
+set tiles {}
+set serial 0
+dict for {key pins} $groups {
+  set buffer [scan_enable_buffer scan_enable_leaf_[incr serial] BUFx4_ASAP7_75t_L $pins]
+  lassign $key column row
+  dict lappend tiles [list [expr {$column / 4}] [expr {$row / 4}]] [$buffer findITerm A]
+}
+
+set serial 0
+dict for {key inputs} $tiles {
+  set buffer [scan_enable_buffer scan_enable_tile_[incr serial] BUFx12f_ASAP7_75t_L $inputs]
+  [$buffer findITerm A] connect $scan_enable_net
+}
+
+# Placement's buffers that now drive nothing go, the deepest first.
+set removed 0
+foreach inst [lreverse $placement_buffers] {
+  set net [[$inst findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads || [llength [$net getBTerms]]} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+utl::info FLW 922 [format "scan enable tree: %d SE pins, %d leaf buffers under %d tile buffers, %d placement buffers removed" \
+  [llength $scan_enable_pins] [dict size $groups] [dict size $tiles] $removed]
