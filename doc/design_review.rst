@@ -260,3 +260,134 @@ the case, its severity, what was done and the run that covers it.
      - minor
      - Sections 9.4 and 10.3 rewritten.
      - document
+
+3 Review of the hold recovery changes
+=====================================
+
+The changes of release 1.1 to the clock plan (the register files' own
+branches, the padding cap, the leaf clustering, the trunk rule), to the
+flow's timing view and hold repair, and to the scan chains were reviewed
+again against the specification alone, before any result of them was read.
+Each finding below gives the case, its severity, what was done and the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Each file is padded once by a fixed 32 ps a pad and never measured
+       again, so pad error and estimate error can take a file outside the
+       80 ps skew limit, or past the latest register.
+     - serious
+     - The pads are counted from each file's own measured arrival, and the
+       18 ps kept below the limit is stated as covering pad and estimate
+       error as well as routing (specification 10.3).
+     - run 025: core_clk skew 65.9 ps over all 6,672 sinks at SS on the
+       routed block, files 169 to 170 ps after their gates and registers
+       194 to 213 ps (doc/trunk_plan.rst)
+   * - Q2
+     - One BUFx16f drives each branch over 235 to 310 um of wire with no
+       repeater, so the far buffers see a slow edge, and their pads take
+       room in the pin-side channels.
+     - moderate
+     - Left as built. The branch nets get M6 and M7 like the other upper
+       clock nets (specification 10.3).
+     - run 025: sign-off clocks passes on 6_final and 7_eco, every clock pin
+       under 60 ps at TT (39.1 ps at most)
+   * - Q3
+     - The file target follows the latest register overall, not the writing
+       registers, and the advance shrinks at FF, where hold binds.
+     - moderate
+     - Judged by the hold cells that the files' inputs still need.
+     - run 025: 459 hold cells on the files' inputs, from 2,555 in release
+       1.0 (run 024)
+   * - Q4
+     - Read data launches earlier, so read hold loses the advance, and the
+       write setup slack quoted is not derived.
+     - moderate
+     - The write and read slack before the change are recorded (run 024);
+       sign-off slack judges both after it.
+     - run 025: sign-off slack passes in both modes at SS, TT and FF on
+       6_final and 7_eco
+   * - Q5
+     - The branch buffer loads the sym and vit gate outputs after the
+       regions are balanced.
+     - minor
+     - Accepted; the shift is read in the clock plan report.
+     - run 025, 4_clock_plan.rpt: the latest sym and vit registers moved
+       from 335.2 and 319.9 ps to 340.4 and 324.4 ps when the branches were
+       added (tree-step estimate)
+   * - Q6
+     - The padding cap can leave a wide group unpadded and widen the spread.
+     - moderate
+     - Stated in the specification (10.3); skew is judged on the routed
+       block.
+     - run 025: skew 65.9 ps overall and 62.7 ps in sym at most, under
+       80 ps
+   * - Q7
+     - The 60 um cluster diameter is argued from a TT slew, and more leaves
+       can add a level and insertion.
+     - minor
+     - TT clock slew is sign-off's own bar (clocks); insertion is judged on
+       the routed block.
+     - run 025: insertion 310.3 ps routed (317.4 ps in release 1.0); four
+       leaves over 38 ps were split at the tree step, and clocks passes
+   * - Q8
+     - The minimum-width trunk rule doubles the trunk resistance under a
+       repeater pitch set for the wider rule.
+     - minor
+     - Accepted; the trunk check and DRC judge it.
+     - run 025: trunk-check passes (98% and 99% of the trunk nets on M6 and
+       M7), drc passes on 6_final
+   * - Q9
+     - Stitching by arrival makes long SI wires on QN nets that also drive
+       logic, with no repair after it.
+     - moderate
+     - Judged by slew, setup and congestion after global route and routing.
+     - run 025: stitched by arrival (try 6), 13 pins broke the slew limit,
+       mostly long SI hops; stitched by position (try 7), 6 pins on four
+       ingress registers' QN nets, which the global route repair now targets
+       at 80% of the limit (not yet run)
+   * - Q10
+     - A hop between leaves launches no earlier than it captures only for
+       leaf means at one corner.
+     - moderate
+     - Specification 9.5 says so for leaf means; shift hold at FF is
+       sign-off's.
+     - run 025: shift hold at FF +11.2 ps, func and shift hold pass at every
+       corner
+   * - Q11
+     - The chain order changes after scan insertion, and the synchronizer
+       pairing rests on a name match that fails silently.
+     - moderate
+     - The scan shift check traces the chains from the routed netlist, and
+       sign-off's crossings check fails a chain that ends on a first stage.
+     - run 025: own scan shift check and sign-off crossings pass on the
+       routed netlist
+   * - Q12
+     - The flow's view is stricter than func on the input registers and the
+       crossings, and the global route stage may not keep it.
+     - moderate
+     - The global route stage reads the SDC that the tree step writes, which
+       keeps the view; the hand-off SDC is made from constraints/ alone.
+     - run 025: sign-off slack passes on 6_final in both modes; the
+       hand-off SDC is compared with sign-off in make handoff
+   * - Q13
+     - One hold cell a pass: HB4 where a few ps are missing, and HB1 on most
+       scan hops.
+     - minor
+     - Judged by count and area.
+     - run 025: 1,822 HB4, 3,277 HB1 and 223 BUFx2 hold cells on 7_eco,
+       9,642.8 um2 of standard cells
+   * - Q14
+     - Hold cells on in_valid's fanout can take setup from the phm gate
+       enable.
+     - minor
+     - Judged by the enable check of scripts/clock_report.tcl.
+     - run 025: phm enable setup +188.7 ps at SS and +357.1 ps at FF

@@ -423,12 +423,12 @@ scan_out                        scan_clk   \-             40%
 ==============================  =========  =============  ==============
 
 In shift the input budgets have a minimum of 0, against 40 ps in func, so
-the input registers and every register that a reset reaches through the
-test_mode bypass keep hold slack for both modes. The flow adds delay ahead
-of the input registers for the first. For the second, the flow's own view of
-the func constraints, in which test_mode is free, takes back the resets'
-hold exception, so that its hold repair sees the bypass paths, and the ECO
-stage reads the shift constraints as well and mends any hold miss left.
+the input registers, every register that a reset reaches through the
+test_mode bypass and every crossing between the two trees keep hold slack
+for both modes. The flow's own view of the func constraints, in which
+test_mode and scan_en are free, therefore gives in_valid and in_data a
+minimum input delay of 0 and takes back the hold exceptions of the resets
+and of the crossings, so that its hold repair covers shift as well.
 
 Every input is driven by BUFx4_ASAP7_75t_R and every output drives 5 fF. The
 output budget leaves 1000 - 450 - 30 = 520 ps for clock to output, buffering
@@ -445,10 +445,24 @@ its pin's die edge on the routed database.
 --------
 
 There are 16 scan chains. Chains 0 to 13 hold core_clk flops and chains 14 and
-15 hold hclk flops, no chain mixes domains, and lengths are balanced within
-each domain. No chain ends on the first stage of a synchronizer. The scan flop
-(SDFHx1) has only QN, so a chain inverts. In shift the regional gates are
-opened by scan_en on their test enable.
+15 hold hclk flops, and no chain mixes domains. Each core_clk chain stays
+within the flops of one regional gate (the ungated flops join ctl), so no
+shift path crosses the skew between two regions' trees. The 14 chains are
+shared among the regions by their flop counts (six for phm, three for vit,
+four for sym and one for ctl), which keeps every chain within 10% of the
+mean length of 477 flops. Chains 14 and 15 split the hclk flops equally.
+Once the tree is built, each chain is stitched again by leaf buffer: from
+its scan_in pin it takes the nearest leaf's flops, nearest first, then the
+leaf nearest to where it stands, and so on, so a shift hop within a leaf
+sees almost no skew. A synchronizer's two stages stay together, and no chain
+ends on the first stage of a synchronizer. The scan flop (SDFHx1) has
+only QN, so a chain inverts. In shift the regional gates are opened by
+scan_en on their test enable.
+
+scan_en reaches the 6,734 SE pins through a tree built with the chains: the
+pins are grouped on a 12 um grid, each group under a BUFx4 at its centroid,
+and the groups of each 48 um tile under a BUFx12f that the port's input
+buffer drives.
 
 10 Clock trunk and regional gates
 =================================
@@ -504,20 +518,30 @@ southern macros. No repeater stands within 30 um of the last tap, where it
 would add a stage and save no wire, so the trunk has two buffers. The four
 gates are ICGx4 cells two rows north or south of the trunk, toward their
 sinks, and each taps the trunk segment that passes it. The trunk nets carry
-a rule of double width and spacing on M6 and M7. The global router gives
-every clock net that drives no register (the trunk, the gates' clock nets
-and the upper levels of each tree) the layer range M6 to M7, where the
-resistance per um is about 60% of that of M4 and M5. ``make trunk-check``
+a rule of double spacing at the minimum width on M6 and M7, since the DRC
+deck forbids an even multiple of the minimum width there. The global router
+gives every clock net that drives no register (the trunk, the gates' clock
+nets, the register-file branches and the upper levels of each tree) the
+layer range M6 to M7, where the resistance per um is about 60% of that of
+M4 and M5. ``make trunk-check``
 requires that 80% of the routed wire of each trunk net lies on M6 and M7.
 
-Each register file hangs on an SLVT BUFx10 of its own at its clock pins, on
-the input net of the leaf buffer of its region's tree that stands nearest to
-them. The hclk leaf buffers stand at the centroid of the registers that they
-drive. The nearer taps, the ungated branches and the hclk root are padded to
-the latest region's mean arrival. The positions, the measured latency and
-skew of each region and where that latency is spent are given in the trunk
-plan (doc/trunk_plan.rst), which is generated from the routed database and
-checked against it.
+The register files of a region hang on a branch of their own: a BUFx16f
+beside the gate, on its output net, drives an SLVT BUFx10 at each file's
+clock pins. A file clocked ahead of the registers that write it needs less
+hold delay on its inputs, and the write paths have more than 250 ps of setup
+slack at SS to give (run 024). Pads ahead of each file's buffer bring the
+file to no earlier than the latest register less 62 ps by the tree step's
+estimate at SS with the late derate, so the 80 ps skew limit over all sinks
+keeps 18 ps for the pads' own error and for routing.
+
+The hclk leaf buffers stand at the centroid of the registers that they
+drive. The nearer taps, the ungated branches and the hclk root are padded
+toward the latest region's mean arrival, with no pad allowed to take a group's
+latest sink past the latest sink before padding. The positions, the measured
+latency and skew of each region and where that latency is spent are given in
+the trunk plan (doc/trunk_plan.rst), which is generated from the routed
+database and checked against it.
 
 11 Physical plan
 ================
@@ -580,12 +604,14 @@ units and the traceback.
 11.3 Channels and halos
 -----------------------
 
-Each register file input needs about five hold buffers (50 ps at every
-corner), and a register file has 80 data, address and enable inputs, so 400
-BUFx2 cells (29 um2) stand on its pin side. Each symbol column therefore has
-an 8 um channel on its pin side, and the rewrite strip east of the last
-column is 16 um wide, which keeps the output registers within 20 um of the
-east edge. The inner 4 um of every pin-side channel is a soft placement
+The channels were sized for about five hold buffers on each register file
+input (50 ps at every corner), and a register file has 80 data, address and
+enable inputs, so 400 BUFx2 cells (29 um2) on its pin side. With the files
+clocked ahead of their writing registers (section 10.3) and the HB4 delay
+cell for hold, the routed block of run 025 holds 459 hold cells on all 14
+files' inputs together. Each symbol column has an 8 um channel on its pin
+side, and the rewrite strip east of the last column is 16 um wide, which
+keeps the output registers within 20 um of the east edge. The inner 4 um of every pin-side channel is a soft placement
 blockage, kept for the pin escapes and the hold buffers. Rows are cut 1 um
 around every macro (the keep-out), and the power grid keeps the same 1 um
 halo. The east Viterbi column stands one 8 um channel west of the first
@@ -693,6 +719,19 @@ block of run 023 reads the same, 6.9 mV (1.10%) and 6.8 mV (1.08%). The cost is 
 over the symbol columns, where the straps now take about 13% of the tracks
 against 4% before. The read and write buses used 35.7% of M6 there in run
 013 (review row R12), so about half of M6 over the columns stays free.
+
+11.6 Hold repair
+----------------
+
+Hold is repaired at the tree step and again at global route, 20 ps past zero
+in the flow's view of both modes (section 9.4). At the tree step the kit's
+HB delay cells, otherwise barred, are allowed for hold alone: HB4xp67 gives
+about 37 ps at FF in 0.102 um2, against 15 ps in 0.073 um2 for a BUFx2. A
+scan hop within one leaf lacks only about 3 ps, so the SI pins are repaired
+in a second pass with HB1xp67 (0.058 um2). Global route repairs with BUFx2.
+Once routed, the ECO stage takes out every hold cell whose endpoints keep
+20 ps of hold slack without it on the extracted wires, in both modes at SS,
+TT and FF. The counts by cause are given in runs 024 and 025.
 
 12 Targets
 ==========

@@ -43,6 +43,14 @@ Run  Change                                Stage         WNS     TNS      Hold  
 022  ECO a: slew, ports, clock, rule       sign-off      +6.8    0        +6.9   0            0    \-
 022  ECO c: slow pins split, 3243dc6       sign-off      +6.8    0        +1.3   0            0    13,780
 023  ECO d, release 1.0, 205566e           sign-off      +6.8    0        +6.5   0            0    13,780
+024  hold cells of 1.0 by cause            routed (023)  \-      \-       \-     \-           \-   \-
+025  try 3: HB hold cells, shift view      clock tree    \-      \-       \-     \-           \-   13,507
+025  try 6: file branches, chains by leaf  clock tree    \-      \-       \-     \-           \-   13,348
+025  try 6                                 global rt.    +0.0    0        +20.0  0            \-   13,387
+025  try 6, 6_final                        routed        -10.7   -24      -5.2   0            0    13,387
+025  try 7: chains by position, splits     global rt.    +15.0   0        +20.0  0            \-   13,397
+025  try 7, 6_final                        routed        +26.8   0        +11.5  0            0    13,397
+025  try 7, ECO: 162 hold cells out        sign-off      +26.8   0        +11.2  0            0    13,388
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

@@ -506,7 +506,7 @@ given in the following table.
 
 For each region, the latest arrival is split into the time from the port to
 the gate's clock pin and from there to the region's latest flop and latest
-register-file clock pin, which has a buffer of its own on the region's tree
+register-file clock pin, which hangs on a branch of its own from the gate
 (all times in ps). The figures are given in the following table.
 " \
 [rst_table $breakdown_header $breakdown_rows] \

@@ -20,51 +20,73 @@ drop map of the same run is doc/images/ir-vdd.png.
 ## Status
 
 Release 1.0 is signed off: the whole sign-off run on the routed block of
-run 023 (made at commit 205566e; tag v1.0 marks the commit that records
-it) ended in SIGNOFF PASS, and so did the
-run with the release bars (`--release`). Every own check in `make signoff`
-passes on the same database, and the faults check caught all ten planted
-faults. `make handoff` builds every view, and its own comparison of the
-stand-alone SDC with sign-off's passes on the worst slack of every mode and
-corner but fails on port paths at FF, where the one reference pin of each
-clock stands 1.9 to 2.1 ps from the FF mean and port hold differs by up to
-2.66 ps against its 2 ps bound (doc/integration.rst, section 11).
+run 023 (made at commit 205566e) ended in SIGNOFF PASS, and so did the run
+with the release bars (`--release`).
 
-The RTL is frozen at commit 15bf009. The flow to the ECO stage ran from an
-empty build folder in a fresh clone of d197147 (run 021); the ECO stage and
-the sign-off were run again in that clone after each fix (runs 022, 023),
-with no flow input changed below the ECO. Fixed at their cause in this
-round: IR drop (1.10%, from 3.48%), the port registers' distance from their
-pins (6.2 um at most, from 190 um), hclk clock slew, and clock insertion
-(317.4 ps, from 346.5 ps) with the trunk on M6 and M7. The ECO stage finds
-its work by query; what it changed is in runs/022 and runs/023.
+Release 1.1 is in progress. Its flow changes are in, and the development run
+025 (build from the release 1.0 floorplan, at 8 threads) shows what they
+give; the release run itself, one `make signoff` from a fresh clone with an
+empty build folder, `--release` and `make handoff`, has not been made yet.
+On the routed block of run 025 after the ECO stage every check of the
+sign-off command passes except two that judge the record rather than the
+block: `record` (the recorded cell area and wire length are release 1.0's)
+and `faults` (its trunk-check fault ran while doc/trunk_plan.rst still held
+release 1.0's plan). Every own check passes there. Against release 1.0:
+
+| Figure, sign-off at SS unless stated | Release 1.0 (run 023) | Run 025 |
+|---|---|---|
+| Hold cells | 10,951 BUFx2 | 5,322 (1,822 HB4, 3,277 HB1, 223 BUFx2) |
+| Standard-cell area (cell_area_um2) | 10,034.7 um2 | 9,642.8 um2 |
+| Power, sustained workload | 121.1 mW | 119.5 mW |
+| register files / clock / sequential / combinational / leakage | 96.8 / 3.9 / 9.4 / 10.9 / 2.3 mW | 96.8 / 4.0 / 9.4 / 9.2 / 2.3 mW |
+| Setup WNS | +6.8 ps | +26.8 ps |
+| Hold WNS | +6.5 ps (TT) | +11.2 ps (FF) |
+| core_clk insertion / skew | 317.4 / 68.5 ps | 310.3 / 65.9 ps |
+| Clock slew at TT | 57.2 ps | 39.1 ps |
+| What the ECO stage changed | 13 port buffers, 31 trunk rules, 49 slew pins, 5 hold, 2 clock leaves | 162 hold cells taken out (10.0 um2), 3 slow pins buffered |
+
+On 6_final, before the ECO, sign-off's slack, clocks and drc pass and
+electrical fails on six pins over the slew limit on four ingress registers'
+QN nets (runs/025, section 4). flow/global_route.tcl now repairs slew to
+80% of each limit at global route for them; that change has not run yet.
+The breakdown of release 1.0's hold cells by cause is runs/024, and the
+attempts behind each change are runs/025. The hand-off SDC is now written
+for each mode and corner and agrees with sign-off within 0.00 ps on port
+paths at SS, TT and FF on the run 023 database (doc/integration.rst,
+section 11).
+
+The RTL is frozen at commit 15bf009 and was not changed.
 
 ## Targets and measured figures
 
 Targets are the specification's, at SS (0.63 V, 100 C) with 5% OCV unless
-stated. Every figure comes from the routed block of run 023 (commit
-205566e), as the named check read it.
+stated, and the two area targets are release 1.1's. Each figure is what the
+named check read on the routed block after the ECO stage: release 1.0 from
+run 023 (commit 205566e), run 025 from the development run of release 1.1
+(flow as committed, without the global-route slew margin).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput | 32 symbols per cycle | 32 | sign-off bench |
-| Latency, constant | at most 136 cycles | 114 in every run | sign-off bench |
-| Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 (66,122 at synthesis) | sign-off size |
-| Utilization | 53% at the first floorplan | 54.5% at floorplan, 58.2% routed | check_floorplan, sign-off placement |
-| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | sign-off slack |
-| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | sign-off slack |
-| core_clk insertion | at most 350 ps | 317.4 ps | clock_report |
-| core_clk skew | at most 80 ps | 68.5 ps | clock_report |
-| Four regional gates at the trunk taps | ctl, phm, vit, sym | as built, doc/trunk_plan.rst | clock_report |
-| Flops behind a regional gate | at least 90% | 99.6% | clock_report |
-| Regional gate enables meet setup, SS and FF | met | worst +185.0 ps (phm, SS) | clock_report |
-| SLVT cells | at most 28% | 0.3% | vt_share |
-| Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | sign-off ir |
-| Slew, Liberty and SDC limits | met | met | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 57.2 ps | sign-off clocks |
-| Port registers from their pin's edge | within 20 um | 6.2 um at most | port_distance |
-| Power, sustained workload, SS | - | 121.1 mW (96.8 mW in register files) | sign-off power |
-| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
+| Target | Limit | Release 1.0 | Run 025 | Source |
+|---|---|---|---|---|
+| Throughput | 32 symbols per cycle | 32 | 32 | sign-off bench |
+| Latency, constant | at most 136 cycles | 114 in every run | 114 in every run | sign-off bench |
+| Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 | 61,389 | sign-off size |
+| Hold cells | at most 5,500 | 10,951 | 5,322 | runs/025 |
+| Standard-cell area | at most 9,650 um2 | 10,034.7 um2 | 9,642.8 um2 | sign-off placement |
+| Utilization, routed | - | 58.2% | 56.6% | sign-off placement |
+| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +26.8 ps (func, SS) | sign-off slack |
+| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +11.2 ps (FF) | sign-off slack |
+| core_clk insertion | at most 350 ps | 317.4 ps | 310.3 ps | clock_report |
+| core_clk skew | at most 80 ps | 68.5 ps | 65.9 ps | clock_report |
+| Four regional gates at the trunk taps | ctl, phm, vit, sym | as built | as built, doc/trunk_plan.rst | clock_report |
+| Flops behind a regional gate | at least 90% | 99.6% | 99.6% | clock_report |
+| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +188.7 ps (phm, SS) | clock_report |
+| SLVT cells | at most 28% | 0.3% | 0.6% | vt_share |
+| Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | 1.10% and 1.08% | sign-off ir |
+| Slew, Liberty and SDC limits | met | met | met (296 ps of 320 at most) | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 57.2 ps | 39.1 ps | sign-off clocks |
+| Port registers from their pin's edge | within 20 um | 6.2 um at most | 7.6 um at most | port_distance |
+| Power, sustained workload, SS | must not rise | 121.1 mW | 119.5 mW | sign-off power |
+| DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
 
 ## Sign-off
 
@@ -84,7 +106,7 @@ each is seen to fail on a bad input in the faults check.
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, and the register-file models |
-| tb/ | self-checking testbench, four-state reset bench |
+| tb/ | self-checking testbench, scan shift and four-state reset benches, regional gate checker and repeated AHB reset bench (extra benches) |
 | model/ | bit-exact Python reference model and case generator |
 | tests/ | cases written by the model and the planted faults (tests/cases/), bad-input test of the port-distance check |
 | constraints/ | SDC for the functional and scan shift modes |
@@ -128,7 +150,7 @@ when they are missing.
 | Liberty timing models at SS, TT and FF, one corner a session, no driving cell | nenagh_csc_ss.lib, nenagh_csc_tt.lib, nenagh_csc_ff.lib |
 | gate-level netlist without and with supply pins | nenagh_csc.v, nenagh_csc_pg.v |
 | parasitics of the final database | nenagh_csc.spef |
-| stand-alone func and shift constraints | nenagh_csc_func.sdc, nenagh_csc_shift.sdc |
+| stand-alone func and shift constraints, one file a corner | nenagh_csc_func_ss.sdc, _tt, _ff and nenagh_csc_shift_ss.sdc, _tt, _ff |
 
 build/ is a scratch folder. It may be a link to a cache folder, and every
 result in it is rebuilt by make from the committed files.
