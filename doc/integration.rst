@@ -136,29 +136,30 @@ flops, the reference of the port budgets (section 5). Each flop counts
 midway between its early and late arrival with the 5% derates. Earliest is
 the earliest early arrival and insertion the latest late arrival at any flop
 or register-file clock pin. All count from the clock port. The figures were
-measured by ``make handoff`` on the run 023 database, with the source SDC
+measured by ``make handoff`` on the run 025 database, with the source SDC
 read as sign-off reads it, one corner a session, and are given in ps in the
 following table.
 
 ========  ======  =====  ========  ============  =========
 Clock     Corner  Sinks  Earliest  Mean arrival  Insertion
 ========  ======  =====  ========  ============  =========
-core_clk  SS      6672   211.6     265.1         317.4
-core_clk  TT      6672   157.6     197.1         237.1
-core_clk  FF      6672   128.1     159.9         199.4
-hclk      SS      90     250.8     272.5         294.7
-hclk      TT      90     176.5     191.6         207.0
-hclk      FF      90     134.3     145.6         157.3
+core_clk  SS      6672   212.2     264.8         310.3
+core_clk  TT      6672   158.1     197.1         239.4
+core_clk  FF      6672   128.6     160.1         201.6
+hclk      SS      90     250.2     271.9         294.2
+hclk      TT      90     176.1     191.1         206.7
+hclk      FF      90     133.9     145.3         157.2
 ========  ======  =====  ========  ============  =========
 
 In shift, scan_clk gives the registers of each port the same earliest, mean
 and latest arrival as the functional clock of that port, and its mean over
-both trees is 265.2 ps at SS, 197.1 ps at TT and 159.7 ps at FF. The latest sink at SS is a ctl flop
-(``u_bridge_c/acknowledge``), and at TT a trace-store register file.
+both trees is 264.9 ps at SS, 197.0 ps at TT and 159.9 ps at FF. The latest
+sink at SS is a ctl flop (``u_core_regs/penalty[2]``), and at TT and FF an
+output register of the rewrite.
 
-The registers on port paths lie within 34.3 ps of the scan_clk mean and the
+The registers on port paths lie within 32.8 ps of the scan_clk mean and the
 core_clk port registers within the sign-off limit of 50 ps of theirs
-(run 022). The core_clk skew over all sinks at SS is 68.5 ps (run 022), and
+(run 025). The core_clk skew over all sinks at SS is 65.9 ps (run 025), and
 the latency of each region is given in the trunk plan.
 
 4.3 Scan clock at the two ports
@@ -169,7 +170,7 @@ and its synchronizers) are timed within scan_clk with the same edge at both
 ports, so skew between the two ports comes off their slack. A core_clk port
 that is late takes the skew from the hold slack of the paths from the hclk
 tree to the core_clk tree, and an early one from the hold slack of the other
-direction. The worst slack of these paths on the run 023 database, measured
+direction. The worst slack of these paths on the run 025 database, measured
 by ``make handoff`` with constraints/shift.sdc one corner a session, is given
 in ps in the following table. It includes the 8 ps hold uncertainty of the
 SDC.
@@ -177,14 +178,15 @@ SDC.
 ======  ======================  ======================  ============
 Corner  Hold, hclk to core_clk  Hold, core_clk to hclk  Setup, least
 ======  ======================  ======================  ============
-SS      45.2                    52.3                    9139.1
-TT      23.5                    40.6                    9393.5
-FF      8.2                     26.9                    9529.8
+SS      101.3                   54.7                    9122.5
+TT      58.9                    41.5                    9382.4
+FF      30.7                    33.8                    9518.8
 ======  ======================  ======================  ============
 
 The chip balances its two scan clock paths so that scan_clk reaches the
-core_clk port at most 8.2 ps after and at most 26.9 ps before the hclk port.
-FF binds in both directions.
+core_clk port at most 30.7 ps after and at most 33.8 ps before the hclk port.
+FF binds in both directions. On the run 023 database the figures were 8.2 ps
+and 26.9 ps; the flow's hold repair now covers the crossings in shift.
 
 5 Port budgets
 ==============
@@ -472,8 +474,12 @@ on the routed database in openroad, as sign-off reads it, and with the
 stand-alone SDC of the same corner on the hand-off netlist in sta. Both read
 the SPEF and load one corner a session. Every worst slack, and the worst
 slack of the paths from inputs and to outputs, must agree within 2 ps. The
-results on the run 023 database are given in ps in the following table,
-as source against stand-alone, with the largest difference on port paths.
+results are given in ps in the following table, as source against
+stand-alone, with the largest difference on port paths. On the run 025
+database every difference is 0.00 ps as well (build/handoff/sdc_check.txt:
+setup +26.78 ps and hold +24.18 ps in func at SS, hold +11.21 ps at FF).
+
+Run 023:
 
 =====  ======  =================  =============  ==========
 Mode   Corner  Setup              Hold           Port paths
@@ -502,10 +508,9 @@ with every difference at 0.00 ps.
 The timing models are compared with the flat block at their ports, and
 input setup, input hold and clock to output must agree within 8 ps. On the
 run 023 database the clock-to-output arcs of scan_out[1] and scan_out[2]
-are 8.3 to 9.3 ps more optimistic in the model than in the flat block at
-every corner, so the check fails and ``make handoff`` stops there, after
-every view is written and the SDC comparison has passed. Each of the two
-ports is driven by a buffer (``wire11611`` and ``wire11608``) placed about 87 um from
-its pin, and the model leaves out the resistance of that wire. Until the
-buffers are moved to the pins, a chip that times scan_out[1] and scan_out[2]
-with the models should add 10 ps to their clock-to-output delay.
+were 8.3 to 9.3 ps more optimistic in the model than in the flat block at
+every corner, because each port was driven by a buffer about 87 um from its
+pin whose wire the model leaves out. The flow now gives every scan port a
+buffer beside its pin (specification 9.5), and on the run 025 database the
+model check passes at SS, TT and FF, and ``make handoff`` passes as a whole
+(build/handoff, 11 minutes at two jobs of two threads).

@@ -445,19 +445,18 @@ its pin's die edge on the routed database.
 --------
 
 There are 16 scan chains. Chains 0 to 13 hold core_clk flops and chains 14 and
-15 hold hclk flops, and no chain mixes domains. Each core_clk chain stays
-within the flops of one regional gate (the ungated flops join ctl), so no
-shift path crosses the skew between two regions' trees. The 14 chains are
-shared among the regions by their flop counts (six for phm, three for vit,
-four for sym and one for ctl), which keeps every chain within 10% of the
-mean length of 477 flops. Chains 14 and 15 split the hclk flops equally.
-Once the tree is built, each chain is stitched again by leaf buffer: from
-its scan_in pin it takes the nearest leaf's flops, nearest first, then the
-leaf nearest to where it stands, and so on, so a shift hop within a leaf
-sees almost no skew. A synchronizer's two stages stay together, and no chain
-ends on the first stage of a synchronizer. The scan flop (SDFHx1) has
-only QN, so a chain inverts. In shift the regional gates are opened by
-scan_en on their test enable.
+15 hold hclk flops, no chain mixes domains, and lengths are balanced within
+each domain. The core_clk flops are taken region by region from west to
+east (the ungated flops with ctl) and by position within each region, and
+cut into 14 equal chains, so a chain crosses the skew between two regions'
+trees at most once and at most three chains do. Once the tree is built,
+each chain is stitched again by leaf buffer: from its scan_in pin it takes
+the nearest leaf's flops, nearest first, then the leaf nearest to where it
+stands, and so on, so a shift hop within a leaf sees almost no skew. A
+synchronizer's two stages stay together, and no chain ends on the first
+stage of a synchronizer. The scan flop (SDFHx1) has only QN, so a chain
+inverts. In shift the regional gates are opened by scan_en on their test
+enable. Every scan port has a BUFx2 of its own beside its pin.
 
 scan_en reaches the 6,734 SE pins through a tree built with the chains: the
 pins are grouped on a 12 um grid, each group under a BUFx4 at its centroid,

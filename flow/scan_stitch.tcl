@@ -52,12 +52,17 @@ foreach domain {core hclk} {
 }
 
 # ---------------------------------------------------------------- chain order
-proc order_chains {units count} {
-  set total 0
-  foreach unit $units { incr total [llength $unit] }
-  set by_x [lsort -command {apply {{a b} {
+proc by_x {units} {
+  return [lsort -command {apply {{a b} {
     expr {[flop_x [lindex $a 0]] - [flop_x [lindex $b 0]]}
   }}} $units]
+}
+
+# Units come in the order in which the chains take them, and each chain's
+# strip runs up its west half and back down its east half.
+proc order_chains {by_x count} {
+  set total 0
+  foreach unit $by_x { incr total [llength $unit] }
 
   set chains {}
   set strip {}
@@ -127,10 +132,10 @@ proc stitch {flops index} {
 }
 
 # ---------------------------------------------------------------- chains by clock region
-# Each core_clk chain stays within one regional gate's flops, so that no
-# shift path crosses the skew between two regions' trees. The 14 chains are
-# shared among the regions by their flop counts, and the regions are taken
-# from west to east. Ungated flops join the ctl chains.
+# The core_clk flops are taken region by region from west to east, and by x
+# within each region, and cut into 14 chains of equal length. A chain then
+# crosses the skew between two regions' trees at most once, and at most
+# three chains do. Ungated flops join ctl.
 proc flop_region {flop} {
   set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
   if {$driver ne "NULL" && [regexp {^u_gate_(\w+)/u_icg$} [[$driver getInst] getName] -> region]} {
@@ -143,49 +148,27 @@ set regions {}
 foreach unit [dict get $units core] {
   dict lappend regions [flop_region [lindex $unit 0]] $unit
 }
-
-set total 0
 set order {}
 dict for {region region_units} $regions {
-  set size 0
   set sum_x 0.0
   foreach unit $region_units {
-    incr size [llength $unit]
     set sum_x [expr {$sum_x + [flop_x [lindex $unit 0]]}]
   }
-  incr total $size
-  lappend order [list $region $size [expr {$sum_x / [llength $region_units]}]]
+  lappend order [list $region [expr {$sum_x / [llength $region_units]}]]
 }
-set order [lsort -real -index 2 $order]
-
-# Largest remainder, with at least one chain a region.
-set shares {}
-set remainders {}
-set given 0
-foreach entry $order {
-  lassign $entry region size
-  set exact [expr {14.0 * $size / $total}]
-  set count [expr {max(1, int(floor($exact)))}]
-  dict set shares $region $count
-  incr given $count
-  lappend remainders [list $region [expr {$exact - floor($exact)}]]
-}
-foreach entry [lsort -real -decreasing -index 1 $remainders] {
-  if {$given >= 14} break
-  dict incr shares [lindex $entry 0]
-  incr given
+set sequence {}
+foreach entry [lsort -real -index 1 $order] {
+  lappend sequence {*}[by_x [dict get $regions [lindex $entry 0]]]
 }
 
 set index 0
-foreach entry $order {
-  set region [lindex $entry 0]
-  foreach flops [order_chains [dict get $regions $region] [dict get $shares $region]] {
-    stitch $flops $index
-    utl::info FLW 921 "chain $index: [llength $flops] core_clk flops of $region"
-    incr index
-  }
+foreach flops [order_chains $sequence 14] {
+  stitch $flops $index
+  set chain_regions [lsort -unique [lmap flop $flops {flop_region $flop}]]
+  utl::info FLW 921 "chain $index: [llength $flops] core_clk flops of [join $chain_regions {, }]"
+  incr index
 }
-foreach flops [order_chains [dict get $units hclk] 2] {
+foreach flops [order_chains [by_x [dict get $units hclk]] 2] {
   stitch $flops $index
   utl::info FLW 921 "chain $index: [llength $flops] hclk flops"
   incr index

@@ -212,3 +212,32 @@ combinational power fell by 1.72 mW with the hold cells.
 
 Not run on try 7: ``make handoff`` (run on the database afterwards, see the
 integration notes), the release bars.
+
+6 After try 7
+=============
+
+``make handoff`` on the routed block of try 7 passes as a whole: every port
+path of the stand-alone SDC agrees with sign-off within 0.00 ps at SS, TT and
+FF, and the model check passes now that the scan ports have their buffers
+at their pins. The clock figures of the integration notes (sections 4.2 and
+4.3) are from this run.
+
+The faults check, run again on its own after the trunk plan was written
+again, passed 9 of 10 items: the clean run of the cell_over_macro fault
+stopped on check-floorplan, whose scan_chains item fails on try 7's chain
+lengths (445 to 494 flops, one region a chain). The plan asks for chains
+balanced within each domain, so scan_stitch.tcl now takes the core_clk
+flops region by region and cuts 14 equal chains. On a placement from the
+same floorplan (build/flow9):
+
+::
+
+  [INFO FLW-0921] chain 6: 474 core_clk flops of ctl, phm
+  [INFO FLW-0921] chain 7: 475 core_clk flops of ctl, vit
+  [INFO FLW-0921] chain 10: 475 core_clk flops of sym, vit
+  PASS  scan_chains            16 chains, core_clk lengths 474 475, hclk 45
+  SCAN SHIFT PASS  16 chains, 6734 flops, 8482 bits compared
+
+Three chains cross one region boundary each. The tree step of that
+placement split five leaves and stitched the chains again by leaf as in
+try 7; it was not routed in this run.

@@ -30,8 +30,11 @@ empty build folder, `--release` and `make handoff`, has not been made yet.
 On the routed block of run 025 after the ECO stage every check of the
 sign-off command passes except two that judge the record rather than the
 block: `record` (the recorded cell area and wire length are release 1.0's)
-and `faults` (its trunk-check fault ran while doc/trunk_plan.rst still held
-release 1.0's plan). Every own check passes there. Against release 1.0:
+and `faults`, whose clean runs of check-floorplan failed on run 025's chain
+lengths (445 to 494 flops by region, against the plan's balanced chains;
+the flow now cuts equal chains, 474 and 475 flops, see runs/025). Every own
+check on the routed block passes there, and `make handoff` passes on it.
+Against release 1.0:
 
 | Figure, sign-off at SS unless stated | Release 1.0 (run 023) | Run 025 |
 |---|---|---|
@@ -52,8 +55,8 @@ QN nets (runs/025, section 4). flow/global_route.tcl now repairs slew to
 The breakdown of release 1.0's hold cells by cause is runs/024, and the
 attempts behind each change are runs/025. The hand-off SDC is now written
 for each mode and corner and agrees with sign-off within 0.00 ps on port
-paths at SS, TT and FF on the run 023 database (doc/integration.rst,
-section 11).
+paths at SS, TT and FF on the run 023 and run 025 databases
+(doc/integration.rst, section 11).
 
 The RTL is frozen at commit 15bf009 and was not changed.
 
