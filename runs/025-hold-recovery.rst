@@ -241,3 +241,33 @@ same floorplan (build/flow9):
 Three chains cross one region boundary each. The tree step of that
 placement split five leaves and stitched the chains again by leaf as in
 try 7; it was not routed in this run.
+
+7 Try 8: slew repaired to 80% at global route
+=============================================
+
+Try 8 is try 7's tree step routed again with flow/global_route.tcl setting
+SLEW_MARGIN = 20 (build/flow8). Global route found 92 pins over 80% of
+their limit and inserted 148 buffers (74 in try 7). Detailed routing ended
+with 0 violations. Sign-off on 6_final as it stands
+(build/signoff/stage6_try8):
+
+::
+
+  PASS  slack        36 of 36 items passed, 115 s
+  PASS  electrical   13 of 13 items passed, 115 s
+        0 pins over; worst place10950/A 0.2858 ns (at most 0.32)
+  PASS  clocks       13 of 13 items passed, 466 s
+
+Setup +28.8 ps and hold +25.6 ps in func at SS, hold +13.3 ps at FF. The
+ECO stage's queries found nothing to mend (no slew pin, no hold or setup
+miss, no clock pin near 60 ps at TT, no unbuffered port, no even-width
+rule); it only took out 169 hold cells (10.4 um2) by the recovery rule.
+
+The slew margin costs area: 6_final holds 9,666.1 um2 of standard cells
+(9,652.0 in try 7) and 5,482 hold cells, so about 9,655.7 um2 after the
+recovery, 5.7 um2 over the 9,650 um2 target, against 9,642.8 um2 for try 7.
+The recovery's 20 ps margin cannot go lower: on try 7 the endpoints of the
+162 cells taken out ended between 20.2 ps below and 14.9 ps above the slack
+that the recovery predicted (median 3.2 ps below, 954 endpoint and session
+pairs), at 14.05 ps at least. The whole sign-off run was not made on try 8,
+and its drc item on 6_final had not ended when this was written.

@@ -48,10 +48,15 @@ Against release 1.0:
 | Clock slew at TT | 57.2 ps | 39.1 ps |
 | What the ECO stage changed | 13 port buffers, 31 trunk rules, 49 slew pins, 5 hold, 2 clock leaves | 162 hold cells taken out (10.0 um2), 3 slow pins buffered |
 
-On 6_final, before the ECO, sign-off's slack, clocks and drc pass and
-electrical fails on six pins over the slew limit on four ingress registers'
-QN nets (runs/025, section 4). flow/global_route.tcl now repairs slew to
-80% of each limit at global route for them; that change has not run yet.
+On 6_final of run 025 (try 7), before the ECO, sign-off's slack, clocks and
+drc pass and electrical fails on six pins over the slew limit on four
+ingress registers' QN nets. flow/global_route.tcl now repairs slew to 80% of
+each limit at global route: on try 8, routed from the same tree step,
+slack, electrical and clocks pass on 6_final and the ECO stage found nothing
+to mend, but the margin's buffers add about 14 um2, so the area after the
+ECO's hold recovery comes to about 9,655.7 um2, 5.7 um2 over the 9,650 um2
+target (runs/025, section 7). The release run will read it; if it stays over,
+the area target stays open with that cause.
 The breakdown of release 1.0's hold cells by cause is runs/024, and the
 attempts behind each change are runs/025. The hand-off SDC is now written
 for each mode and corner and agrees with sign-off within 0.00 ps on port
