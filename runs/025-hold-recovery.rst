@@ -269,5 +269,7 @@ recovery, 5.7 um2 over the 9,650 um2 target, against 9,642.8 um2 for try 7.
 The recovery's 20 ps margin cannot go lower: on try 7 the endpoints of the
 162 cells taken out ended between 20.2 ps below and 14.9 ps above the slack
 that the recovery predicted (median 3.2 ps below, 954 endpoint and session
-pairs), at 14.05 ps at least. The whole sign-off run was not made on try 8,
-and its drc item on 6_final had not ended when this was written.
+pairs), at 14.05 ps at least. The drc check on try 8's 6_final passes as
+well (build/signoff/stage6_try8_drc, run after the GDS was streamed), so
+6_final passes all four checks as it stands. The whole sign-off run was not
+made on try 8.

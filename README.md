@@ -52,8 +52,8 @@ On 6_final of run 025 (try 7), before the ECO, sign-off's slack, clocks and
 drc pass and electrical fails on six pins over the slew limit on four
 ingress registers' QN nets. flow/global_route.tcl now repairs slew to 80% of
 each limit at global route: on try 8, routed from the same tree step,
-slack, electrical and clocks pass on 6_final and the ECO stage found nothing
-to mend, but the margin's buffers add about 14 um2, so the area after the
+slack, electrical, clocks and drc pass on 6_final and the ECO stage found
+nothing to mend, but the margin's buffers add about 14 um2, so the area after the
 ECO's hold recovery comes to about 9,655.7 um2, 5.7 um2 over the 9,650 um2
 target (runs/025, section 7). The release run will read it; if it stays over,
 the area target stays open with that cause.
