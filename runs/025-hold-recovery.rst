@@ -264,8 +264,10 @@ miss, no clock pin near 60 ps at TT, no unbuffered port, no even-width
 rule); it only took out 169 hold cells (10.4 um2) by the recovery rule.
 
 The slew margin costs area: 6_final holds 9,666.1 um2 of standard cells
-(9,652.0 in try 7) and 5,482 hold cells, so about 9,655.7 um2 after the
-recovery, 5.7 um2 over the 9,650 um2 target, against 9,642.8 um2 for try 7.
+(9,652.0 in try 7) and 5,482 hold cells, and 7_eco after the recovery
+9,655.7 um2 and 5,313 hold cells (read from the database as in section 1;
+the ECO's own report: hold +13.4 ps, setup +28.9 ps). That is 5.7 um2 over
+the 9,650 um2 target, against 9,642.8 um2 for try 7.
 The recovery's 20 ps margin cannot go lower: on try 7 the endpoints of the
 162 cells taken out ended between 20.2 ps below and 14.9 ps above the slack
 that the recovery predicted (median 3.2 ps below, 954 endpoint and session

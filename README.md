@@ -54,8 +54,8 @@ ingress registers' QN nets. flow/global_route.tcl now repairs slew to 80% of
 each limit at global route: on try 8, routed from the same tree step,
 slack, electrical, clocks and drc pass on 6_final and the ECO stage found
 nothing to mend, but the margin's buffers add about 14 um2, so the area after the
-ECO's hold recovery comes to about 9,655.7 um2, 5.7 um2 over the 9,650 um2
-target (runs/025, section 7). The release run will read it; if it stays over,
+ECO's hold recovery came to 9,655.7 um2 (5,313 hold cells), 5.7 um2 over the
+9,650 um2 target (runs/025, section 7). The release run will read it; if it stays over,
 the area target stays open with that cause.
 The breakdown of release 1.0's hold cells by cause is runs/024, and the
 attempts behind each change are runs/025. The hand-off SDC is now written
