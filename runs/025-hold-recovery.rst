@@ -268,6 +268,13 @@ The slew margin costs area: 6_final holds 9,666.1 um2 of standard cells
 9,655.7 um2 and 5,313 hold cells (read from the database as in section 1;
 the ECO's own report: hold +13.4 ps, setup +28.9 ps). That is 5.7 um2 over
 the 9,650 um2 target, against 9,642.8 um2 for try 7.
+
+By cell type, 6_final of try 8 holds 14.1 um2 more than try 7's: 25 more
+BUFx16f_ASAP7_75t_R (8.0 um2), 31 of the new ones hung by repair on the
+scan enable tree's leaf nets, which sit between 80% and 100% of their limit
+and broke nothing in try 7, and 58 more BUFx4f_ASAP7_75t_L (6.8 um2) on
+short two-pin nets. Keeping the scan enable tree out of the 80% repair
+would recover most of the 8 um2; that was not run.
 The recovery's 20 ps margin cannot go lower: on try 7 the endpoints of the
 162 cells taken out ended between 20.2 ps below and 14.9 ps above the slack
 that the recovery predicted (median 3.2 ps below, 954 endpoint and session
