@@ -273,8 +273,27 @@ By cell type, 6_final of try 8 holds 14.1 um2 more than try 7's: 25 more
 BUFx16f_ASAP7_75t_R (8.0 um2), 31 of the new ones hung by repair on the
 scan enable tree's leaf nets, which sit between 80% and 100% of their limit
 and broke nothing in try 7, and 58 more BUFx4f_ASAP7_75t_L (6.8 um2) on
-short two-pin nets. Keeping the scan enable tree out of the 80% repair
-would recover most of the 8 um2; that was not run.
+short two-pin nets. 8 Try 10: the scan enable tree kept out of the margin
+=====================================================
+
+Try 10 routed try 8's tree step again with the scan enable tree's nets set
+dont_touch during the repair at global route (released after it). Global
+route inserted 112 slew buffers instead of 148, and 6_final held
+9,654.2 um2, but the tree's own nets then broke the limit once routed:
+
+::
+
+  PASS  slack        36 of 36 items passed, 114 s
+  FAIL  electrical   11 of 13 items passed, 114 s
+        fail slew/func/SS: 164 pins over; worst u_datapath/u_smoother/g_lane[3].u_lane/s2_row[12]$_DFF_P_/SE 0.3415 ns (at most 0.32), ...
+
+The repair at global route had been mending those leaf nets in tries 7 and
+8 as well, so they are not within their limit of their own. The change was
+taken back, and the ECO and the rest of the checks were not run on try 10.
+The leaf groups of the tree (up to about 100 SE pins under one BUFx4 on a
+12 um grid) are too large for their buffer, and placement repair already
+hangs 46 BUFx16f on them in try 7; smaller groups at stitching are the fix
+at the cause, not yet tried.
 The recovery's 20 ps margin cannot go lower: on try 7 the endpoints of the
 162 cells taken out ended between 20.2 ps below and 14.9 ps above the slack
 that the recovery predicted (median 3.2 ps below, 954 endpoint and session
