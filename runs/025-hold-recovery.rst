@@ -291,7 +291,7 @@ The repair at global route had been mending those leaf nets in tries 7 and
 8 as well, so they are not within their limit of their own. The change was
 taken back, and the ECO and the rest of the checks were not run on try 10.
 The leaf groups of the tree (up to about 100 SE pins under one BUFx4 on a
-12 um grid) are too large for their buffer, and placement repair already
+12 um grid) are too large for their buffer, and repair ahead of global route
 hangs 46 BUFx16f on them in try 7; smaller groups at stitching are the fix
 at the cause, not yet tried.
 The recovery's 20 ps margin cannot go lower: on try 7 the endpoints of the
