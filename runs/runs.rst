@@ -51,6 +51,8 @@ Run  Change                                Stage         WNS     TNS      Hold  
 025  try 7: chains by position, splits     global rt.    +15.0   0        +20.0  0            \-   13,397
 025  try 7, 6_final                        routed        +26.8   0        +11.5  0            0    13,397
 025  try 7, ECO: 162 hold cells out        sign-off      +26.8   0        +11.2  0            0    13,388
+026  release 1.1, d6ef646                 global rt.    +15.3   0        +20.0  0            \-   13,427
+027  SE leaves sized for their pins       global rt.    +10.8   0        +20.0  0            \-   13,402
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

@@ -23,10 +23,19 @@ Release 1.0 is signed off: the whole sign-off run on the routed block of
 run 023 (made at commit 205566e) ended in SIGNOFF PASS, and so did the run
 with the release bars (`--release`).
 
-Release 1.1 is in progress. Its flow changes are in, and the development run
-025 (build from the release 1.0 floorplan, at 8 threads) shows what they
-give; the release run itself, one `make signoff` from a fresh clone with an
-empty build folder, `--release` and `make handoff`, has not been made yet.
+Release 1.1 is in progress. Its release commit is d6ef646. The release run
+(run 026), one `make signoff` at 8 threads from a fresh clone of d6ef646
+with an empty build folder, started first in its session, has routed the
+block and is in its ECO stage; its sign-off, `--release` and `make handoff`
+results are not in yet. On its 6_final, before the ECO, sign-off's slack
+check passes and electrical fails on three pins of one net over the slew
+limit (worst place10950/A, 370.3 ps against 320), which the ECO stage
+buffers. An earlier release attempt at f5761b5 gave the same figures and
+failed only the faults check, on the trunk plan of run 025, which d6ef646
+replaces. Run 027 (development, judged at global route, not routed) sizes
+the scan enable leaf buffers for their pins and takes 24.4 um2 off the
+standard cells there. The development run 025 (build from the release 1.0
+floorplan, at 8 threads) showed what the flow changes give.
 On the routed block of run 025 after the ECO stage every check of the
 sign-off command passes except two that judge the record rather than the
 block: `record` (the recorded cell area and wire length are release 1.0's)
