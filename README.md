@@ -12,7 +12,7 @@ smoother coefficients and slip counters.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run 023: 191.7 by 128.5 um, the
+The picture shows the routed block of run 026 (release 1.1): 191.7 by 128.5 um, the
 eight symbol memories in three columns in the east third and the survivor
 and trace-store memories in two facing columns in the middle. The static
 drop map of the same run is doc/images/ir-vdd.png.
@@ -23,53 +23,44 @@ Release 1.0 is signed off: the whole sign-off run on the routed block of
 run 023 (made at commit 205566e) ended in SIGNOFF PASS, and so did the run
 with the release bars (`--release`).
 
-Release 1.1 is in progress. Its release commit is d6ef646. The release run
-(run 026), one `make signoff` at 8 threads from a fresh clone of d6ef646
-with an empty build folder, started first in its session, has routed the
-block and is in its ECO stage; its sign-off, `--release` and `make handoff`
-results are not in yet. On its 6_final, before the ECO, sign-off's slack
-check passes and electrical fails on three pins of one net over the slew
-limit (worst place10950/A, 370.3 ps against 320), which the ECO stage
-buffers. An earlier release attempt at f5761b5 gave the same figures and
-failed only the faults check, on the trunk plan of run 025, which d6ef646
-replaces. Run 027 (development, judged at global route, not routed) sizes
-the scan enable leaf buffers for their pins and takes 24.4 um2 off the
-standard cells there. The development run 025 (build from the release 1.0
-floorplan, at 8 threads) showed what the flow changes give.
-On the routed block of run 025 after the ECO stage every check of the
-sign-off command passes except two that judge the record rather than the
-block: `record` (the recorded cell area and wire length are release 1.0's)
-and `faults`, whose clean runs of check-floorplan failed on run 025's chain
-lengths (445 to 494 flops by region, against the plan's balanced chains;
-the flow now cuts equal chains, 474 and 475 flops, see runs/025). Every own
-check on the routed block passes there, and `make handoff` passes on it.
-Against release 1.0:
+Release 1.1 is signed off at commit d6ef646 (run 026): one `make signoff`
+at 8 threads from a fresh clone of d6ef646 with an empty build folder,
+started first in its session, ended in SIGNOFF PASS (29 passed), the run
+with the release bars (`--release`) in SIGNOFF PASS (30 passed), every own
+check passed on the routed block, and `make handoff` passed as a whole.
+The figures below are from that run. Against release 1.0:
 
-| Figure, sign-off at SS unless stated | Release 1.0 (run 023) | Run 025 |
+| Figure, sign-off at SS unless stated | Release 1.0 (run 023) | Release 1.1 (run 026) |
 |---|---|---|
-| Hold cells | 10,951 BUFx2 | 5,322 (1,822 HB4, 3,277 HB1, 223 BUFx2) |
-| Standard-cell area (cell_area_um2) | 10,034.7 um2 | 9,642.8 um2 |
+| Hold cells | 10,951 BUFx2 | 5,300 (1,872 HB4, 3,357 HB1, 71 BUFx2) |
+| Standard-cell area (cell_area_um2) | 10,034.7 um2 | 9,670.6 um2 |
 | Power, sustained workload | 121.1 mW | 119.5 mW |
-| register files / clock / sequential / combinational / leakage | 96.8 / 3.9 / 9.4 / 10.9 / 2.3 mW | 96.8 / 4.0 / 9.4 / 9.2 / 2.3 mW |
-| Setup WNS | +6.8 ps | +26.8 ps |
-| Hold WNS | +6.5 ps (TT) | +11.2 ps (FF) |
-| core_clk insertion / skew | 317.4 / 68.5 ps | 310.3 / 65.9 ps |
-| Clock slew at TT | 57.2 ps | 39.1 ps |
-| What the ECO stage changed | 13 port buffers, 31 trunk rules, 49 slew pins, 5 hold, 2 clock leaves | 162 hold cells taken out (10.0 um2), 3 slow pins buffered |
+| register files / clock / sequential / combinational / leakage | 96.8 / 3.9 / 9.4 / 10.9 / 2.3 mW | 96.8 / 4.0 / 9.4 / 9.3 / 2.3 mW |
+| Setup WNS | +6.8 ps | +28.4 ps |
+| Hold WNS | +6.5 ps (TT) | +8.4 ps (FF) |
+| core_clk insertion / skew | 317.4 / 68.5 ps | 296.7 / 58.1 ps |
+| Clock slew at TT | 57.2 ps | 41.6 ps |
+| What the ECO stage changed | 13 port buffers, 31 trunk rules, 49 slew pins, 5 hold, 2 clock leaves | 170 hold cells taken out (10.6 um2), 1 cell resized for 3 slew pins |
 
-On 6_final of run 025 (try 7), before the ECO, sign-off's slack, clocks and
-drc pass and electrical fails on six pins over the slew limit on four
-ingress registers' QN nets. flow/global_route.tcl now repairs slew to 80% of
-each limit at global route: on try 8, routed from the same tree step,
-slack, electrical, clocks and drc pass on 6_final and the ECO stage found
-nothing to mend, but the margin's buffers add about 14 um2, so the area after the
-ECO's hold recovery came to 9,655.7 um2 (5,313 hold cells), 5.7 um2 over the
-9,650 um2 target (runs/025, section 7). The release run will read it; if it stays over,
-the area target stays open with that cause.
+Open, each with a row in signoff/pending:
+
+- The standard-cell area target of release 1.1, at most 9,650 um2, is
+  missed by 20.6 um2 (9,670.6 um2). Three attempts missed it (run 025
+  tries 8 and 10, run 026). It is limited by the buffers that slew repair
+  to 80% of each limit at global route hangs on the scan enable tree's leaf
+  nets and on short two-pin nets. Run 027 sizes the scan enable leaf
+  buffers for their pins at stitching and takes 24.4 um2 off at global
+  route; it is not routed yet, and not in the flow.
+- The routed block before the ECO stage (6_final) fails sign-off's
+  electrical check on three pins of one ingress scan flop's QN net
+  (worst place10950/A, 370.3 ps against 320 ps at SS); slack, clocks and
+  drc pass there. The ECO stage resizes one cell for it (runs/026,
+  sections 3 and 4).
+
 The breakdown of release 1.0's hold cells by cause is runs/024, and the
 attempts behind each change are runs/025. The hand-off SDC is now written
 for each mode and corner and agrees with sign-off within 0.00 ps on port
-paths at SS, TT and FF on the run 023 and run 025 databases
+paths at SS, TT and FF on the run 023, 025 and 026 databases
 (doc/integration.rst, section 11).
 
 The RTL is frozen at commit 15bf009 and was not changed.
@@ -77,30 +68,30 @@ The RTL is frozen at commit 15bf009 and was not changed.
 ## Targets and measured figures
 
 Targets are the specification's, at SS (0.63 V, 100 C) with 5% OCV unless
-stated, and the two area targets are release 1.1's. Each figure is what the
-named check read on the routed block after the ECO stage: release 1.0 from
-run 023 (commit 205566e), run 025 from the development run of release 1.1
-(flow as committed, without the global-route slew margin).
+stated, and the hold-cell and area targets are release 1.1's. Each figure is
+what the named check read on the routed block after the ECO stage: release
+1.0 from run 023 (commit 205566e), release 1.1 from run 026 (commit
+d6ef646).
 
-| Target | Limit | Release 1.0 | Run 025 | Source |
+| Target | Limit | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|---|
 | Throughput | 32 symbols per cycle | 32 | 32 | sign-off bench |
 | Latency, constant | at most 136 cycles | 114 in every run | 114 in every run | sign-off bench |
 | Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 | 61,389 | sign-off size |
-| Hold cells | at most 5,500 | 10,951 | 5,322 | runs/025 |
-| Standard-cell area | at most 9,650 um2 | 10,034.7 um2 | 9,642.8 um2 | sign-off placement |
-| Utilization, routed | - | 58.2% | 56.6% | sign-off placement |
-| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +26.8 ps (func, SS) | sign-off slack |
-| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +11.2 ps (FF) | sign-off slack |
-| core_clk insertion | at most 350 ps | 317.4 ps | 310.3 ps | clock_report |
-| core_clk skew | at most 80 ps | 68.5 ps | 65.9 ps | clock_report |
+| Hold cells | at most 5,500 | 10,951 | 5,300 | runs/026 |
+| Standard-cell area | at most 9,650 um2 | 10,034.7 um2 | 9,670.6 um2, open | sign-off placement |
+| Utilization, routed | - | 58.2% | 56.7% | sign-off placement |
+| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +28.4 ps (func, SS) | sign-off slack |
+| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +8.4 ps (FF) | sign-off slack |
+| core_clk insertion | at most 350 ps | 317.4 ps | 296.7 ps | clock_report |
+| core_clk skew | at most 80 ps | 68.5 ps | 58.1 ps | clock_report |
 | Four regional gates at the trunk taps | ctl, phm, vit, sym | as built | as built, doc/trunk_plan.rst | clock_report |
 | Flops behind a regional gate | at least 90% | 99.6% | 99.6% | clock_report |
-| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +188.7 ps (phm, SS) | clock_report |
+| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +158.2 ps (phm, SS) | clock_report |
 | SLVT cells | at most 28% | 0.3% | 0.6% | vt_share |
 | Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | 1.10% and 1.08% | sign-off ir |
-| Slew, Liberty and SDC limits | met | met | met (296 ps of 320 at most) | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 57.2 ps | 39.1 ps | sign-off clocks |
+| Slew, Liberty and SDC limits | met | met | met (280 ps of 320 at most) | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 57.2 ps | 41.6 ps | sign-off clocks |
 | Port registers from their pin's edge | within 20 um | 6.2 um at most | 7.6 um at most | port_distance |
 | Power, sustained workload, SS | must not rise | 121.1 mW | 119.5 mW | sign-off power |
 | DRC, LVS, routing | clean | clean | clean | sign-off drc, lvs, routing |
