@@ -89,7 +89,8 @@ Sign-off's slack, electrical, clocks and drc checks on 6_final as it stands
   PASS  clocks       13 of 13 items passed, 1129 s
   PASS  drc          3 of 3 items passed, 1439 s
 
-The three pins are on one net, net3728: the QN of the ingress scan flop
+Setup is +29.1 ps (func, SS) and hold +8.4 ps (FF) there. The three pins
+are on one net, net3728: the QN of the ingress scan flop
 ``symbols[400]``, which drives the SI of its neighbour ``symbols[404]`` and
 the BUFx3 place10950 about 25 um away. Scan flops are barred from sizing
 (SDF* is dont-use in the flow), so repair can only buffer the net, and the

@@ -52,7 +52,7 @@ Run  Change                                Stage         WNS     TNS      Hold  
 025  try 7, 6_final                        routed        +26.8   0        +11.5  0            0    13,397
 025  try 7, ECO: 162 hold cells out        sign-off      +26.8   0        +11.2  0            0    13,388
 026  release 1.1, d6ef646                 global rt.    +15.3   0        +20.0  0            \-   13,427
-026  release 1.1, 6_final                 routed        +28.4   0        +8.4   0            0    13,427
+026  release 1.1, 6_final                 routed        +29.1   0        +8.4   0            0    13,427
 026  release 1.1, ECO, SIGNOFF PASS       sign-off      +28.4   0        +8.4   0            0    13,416
 027  SE leaves sized for their pins       global rt.    +10.8   0        +20.0  0            \-   13,402
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
