@@ -136,30 +136,33 @@ flops, the reference of the port budgets (section 5). Each flop counts
 midway between its early and late arrival with the 5% derates. Earliest is
 the earliest early arrival and insertion the latest late arrival at any flop
 or register-file clock pin. All count from the clock port. The figures were
-measured by ``make handoff`` on the run 025 database, with the source SDC
+measured by ``make handoff`` on the run 026 database (release 1.1), with the source SDC
 read as sign-off reads it, one corner a session, and are given in ps in the
 following table.
 
 ========  ======  =====  ========  ============  =========
 Clock     Corner  Sinks  Earliest  Mean arrival  Insertion
 ========  ======  =====  ========  ============  =========
-core_clk  SS      6672   212.2     264.8         310.3
-core_clk  TT      6672   158.1     197.1         239.4
-core_clk  FF      6672   128.6     160.1         201.6
-hclk      SS      90     250.2     271.9         294.2
-hclk      TT      90     176.1     191.1         206.7
-hclk      FF      90     133.9     145.3         157.2
+core_clk  SS      6672   207.7     250.7         296.7
+core_clk  TT      6672   156.9     187.1         228.5
+core_clk  FF      6672   125.2     152.4         192.2
+hclk      SS      90     249.7     271.1         292.9
+hclk      TT      90     175.7     190.5         205.6
+hclk      FF      90     133.5     144.6         156.0
 ========  ======  =====  ========  ============  =========
 
 In shift, scan_clk gives the registers of each port the same earliest, mean
 and latest arrival as the functional clock of that port, and its mean over
-both trees is 264.9 ps at SS, 197.0 ps at TT and 159.9 ps at FF. The latest
-sink at SS is a ctl flop (``u_core_regs/penalty[2]``), and at TT and FF an
-output register of the rewrite.
+both trees is 251.0 ps at SS, 187.2 ps at TT and 152.3 ps at FF. The latest
+sink is a rewrite register at every corner
+(``u_datapath/u_rewrite/rewrite_data[138]`` at SS and TT,
+``u_datapath/u_rewrite/out_data_inverted[345]`` at FF).
 
-The registers on port paths lie within 32.8 ps of the scan_clk mean and the
-core_clk port registers within the sign-off limit of 50 ps of theirs
-(run 025). The core_clk skew over all sinks at SS is 65.9 ps (run 025), and
+The core_clk port registers lie within 24.6 ps of their clock's mean at
+every corner, against the sign-off limit of 50 ps, and the hclk port
+registers within 1.2 ps (run 026, sign-off clocks check). On the run 025
+database the registers on port paths lay within 32.8 ps of the scan_clk
+mean; that figure was not read again on run 026. The core_clk skew over all sinks at SS is 58.1 ps (run 026), and
 the latency of each region is given in the trunk plan.
 
 4.3 Scan clock at the two ports
@@ -170,7 +173,7 @@ and its synchronizers) are timed within scan_clk with the same edge at both
 ports, so skew between the two ports comes off their slack. A core_clk port
 that is late takes the skew from the hold slack of the paths from the hclk
 tree to the core_clk tree, and an early one from the hold slack of the other
-direction. The worst slack of these paths on the run 025 database, measured
+direction. The worst slack of these paths on the run 026 database, measured
 by ``make handoff`` with constraints/shift.sdc one corner a session, is given
 in ps in the following table. It includes the 8 ps hold uncertainty of the
 SDC.
@@ -178,15 +181,15 @@ SDC.
 ======  ======================  ======================  ============
 Corner  Hold, hclk to core_clk  Hold, core_clk to hclk  Setup, least
 ======  ======================  ======================  ============
-SS      101.3                   54.7                    9122.5
-TT      58.9                    41.5                    9382.4
-FF      30.7                    33.8                    9518.8
+SS      89.5                    32.4                    9019.3
+TT      48.0                    25.9                    9313.7
+FF      22.2                    22.2                    9482.7
 ======  ======================  ======================  ============
 
 The chip balances its two scan clock paths so that scan_clk reaches the
-core_clk port at most 30.7 ps after and at most 33.8 ps before the hclk port.
-FF binds in both directions. On the run 023 database the figures were 8.2 ps
-and 26.9 ps; the flow's hold repair now covers the crossings in shift.
+core_clk port at most 22.2 ps after and at most 22.2 ps before the hclk port.
+FF binds in both directions. On the run 025 database the figures were 30.7 ps
+and 33.8 ps, and on the run 023 database 8.2 ps and 26.9 ps; the flow's hold repair now covers the crossings in shift.
 
 5 Port budgets
 ==============
@@ -477,7 +480,9 @@ slack of the paths from inputs and to outputs, must agree within 2 ps. The
 results are given in ps in the following table, as source against
 stand-alone, with the largest difference on port paths. On the run 025
 database every difference is 0.00 ps as well (build/handoff/sdc_check.txt:
-setup +26.78 ps and hold +24.18 ps in func at SS, hold +11.21 ps at FF).
+setup +26.78 ps and hold +24.18 ps in func at SS, hold +11.21 ps at FF), and
+on the run 026 database of release 1.1 too (setup +28.41 ps and hold
++34.53 ps in func at SS, hold +8.41 ps at FF).
 
 Run 023:
 
@@ -513,4 +518,6 @@ every corner, because each port was driven by a buffer about 87 um from its
 pin whose wire the model leaves out. The flow now gives every scan port a
 buffer beside its pin (specification 9.5), and on the run 025 database the
 model check passes at SS, TT and FF, and ``make handoff`` passes as a whole
-(build/handoff, 11 minutes at two jobs of two threads).
+(build/handoff, 11 minutes at two jobs of two threads). On the run 026
+database of release 1.1 the model check and ``make handoff`` pass as well
+(20 minutes, beside the run with the release bars).
