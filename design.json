@@ -1,6 +1,7 @@
 {
   "top": "nenagh_csc",
   "files": [
+    "rtl/revision.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",

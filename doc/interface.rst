@@ -91,8 +91,8 @@ N is SMOOTHER_TAPS. Bits not listed read as 0 and ignore writes.
 ========  ==============  ======  =====  ==========================  =========
 Offset    Name            Domain  Type   Fields                      Reset
 ========  ==============  ======  =====  ==========================  =========
-0x000     ID              hclk    RO     31:16 0x4E43, 15:8 version   0x4E4301NN
-                                         0x01, 7:0 N
+0x000     ID              hclk    RO     31:16 0x4E43, 15:8 version   0x4E43VVNN
+                                         VV, 7:0 N
 0x004     STATUS          hclk    RO     0 CORE_RESET                \-
 0x010     CTRL            core    RW     3:0 CARRIER_EN,             0x0000080F
                                          11:8 TRACK_SHIFT
@@ -115,6 +115,12 @@ Offset    Name            Domain  Type   Fields                      Reset
 k runs from 0 to 7. COEF i is mapped for i < N/2 only. STATUS.CORE_RESET is 1
 while the core side is in reset as seen from hclk.
 
+The version VV is 0x01 in releases 1.0 to 1.2 and 0x02 in revision 1.3.
+SLIP_CAPTURE k holds the latest slip of trace k in releases 1.0 to 1.2, and
+the first slip of trace k after reset or after a CLEAR of trace k in revision
+1.3 (specification section 8.3). Its captured bit is 1 while it holds a slip,
+and its other fields read 0 while the bit is 0.
+
 CARRIER_EN bit c enables carrier c (traces 2c and 2c+1). A carrier's enable
 acts at entry only. A word is accepted while at least one carrier is enabled,
 and a disabled carrier's traces get a weight of zero in the common phase.
@@ -132,6 +138,12 @@ Events in the same core_clk cycle                Outcome
 ===============================================  =============================
 CLEAR of trace k and a slip of trace k           SLIP_COUNT k = 1, SLIP_CAPTURE
                                                  k holds the new slip
+slip of trace k while SLIP_CAPTURE k holds a     SLIP_COUNT k increments,
+slip, no CLEAR of trace k                        SLIP_CAPTURE k holds the new
+                                                 slip in releases 1.0 to 1.2
+                                                 and is unchanged in 1.3
+CLEAR of trace k, no slip of trace k             SLIP_COUNT k = 0,
+                                                 SLIP_CAPTURE k = 0
 CLEAR bit 8 and a valid output word              WORD_COUNT = 1
 read of SLIP_COUNT k and a slip of trace k       either value, order free
 write of WEIGHT, COEF, CTRL or PENALTY while     each word sees the old or the

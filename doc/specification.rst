@@ -339,11 +339,28 @@ value.
 8.3 Counters and capture
 ------------------------
 
-At every valid output word the word counter increments, the slip counter of
-each flagged trace increments (saturating at 65535), and the slip capture of
-each flagged trace is loaded with the new quadrant, the metric margin and the
-residual y of that step. A clear in the same cycle as an increment leaves the
-counter at 1 and the capture loaded, so no slip is lost.
+At every valid output word the word counter increments and the slip counter
+of each flagged trace increments (saturating at 65535). A clear in the same
+cycle as an increment leaves the counter at 1.
+
+The slip capture of a trace holds the new quadrant, the metric margin and the
+residual y of one slip step, with a captured bit that is set when it is
+loaded and cleared by reset or by a clear of that trace. The cycles in which
+the capture of trace k is loaded are given in the following table.
+
+===================  ======================================================
+Revision             Capture of trace k loaded when
+===================  ======================================================
+releases 1.0 to 1.2  trace k is flagged
+1.3                  trace k is flagged, and the captured bit is clear or
+                     trace k is cleared in the same cycle
+===================  ======================================================
+
+The capture therefore holds the latest slip in the base, and the first slip
+after reset or after a clear in revision 1.3. In both revisions a clear in
+the same cycle as a slip leaves the capture loaded with that slip, so no slip
+is lost. Revision 1.3 adds no register, because the captured bit serves as
+the hold condition.
 
 9 Clocks, resets and modes
 ==========================
@@ -760,3 +777,26 @@ throughput                                               32 symbols  sign-off be
 latency, equal in every run                              at most     sign-off bench
                                                          136 cycles
 =======================================================  ==========  =======================
+
+13 Revision history
+===================
+
+Releases 1.0 to 1.2 carry the base function. Revision 1.3 changes the slip
+capture and the version field of the ID register. The ports, the data path,
+the latency and every other register are the same in both. Every RTL file is
+shared except one package, ``nenagh_revision``, which holds the constants
+that differ. The base reads it from rtl/revision.sv (file list design.json)
+and revision 1.3 from rtl/revision_1_3.sv (file list design_1_3.json), so one
+checkout builds both.
+
+The differences are given in the following table.
+
+==================================  ===================  ===================
+Item                                Releases 1.0 to 1.2  Revision 1.3
+==================================  ===================  ===================
+ID version field, bits 15:8         0x01                 0x02
+(constant VERSION)
+SLIP_CAPTURE k holds                latest slip of       first slip of
+(constant FIRST_SLIP_CAPTURE)       trace k (0)          trace k after reset
+                                                         or CLEAR (1)
+==================================  ===================  ===================

@@ -11,7 +11,10 @@ export DESIGN_NAME     = nenagh_csc
 export DESIGN_NICKNAME = nenagh_csc
 export NUM_CORES       = 8
 
-export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+# DESIGN_JSON chooses the revision: design.json for the base, design_1_3.json
+# for revision 1.3, whose netlist the metal-only change is proved against.
+DESIGN_JSON ?= design.json
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(DESIGN_JSON)))
 export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
 
 # The flow leaves test_mode and scan_en free in the functional constraints, so

@@ -33,7 +33,7 @@ module ahb_slave #(
   output logic [11:0]  issue_data
 );
 
-  localparam logic [31:0]  ID_VALUE = {16'h4E43, 8'h01, 8'(SMOOTHER_TAPS)};
+  localparam logic [31:0]  ID_VALUE = {16'h4E43, nenagh_revision::VERSION, 8'(SMOOTHER_TAPS)};
   localparam logic [9:0]   COEF_END = 10'(16 + SMOOTHER_TAPS / 2);
 
   logic        start;

@@ -1,0 +1,17 @@
+# ============================================================================
+# nenagh_csc_1_3.toml  Sign-off configuration of revision 1.3
+# ============================================================================
+
+include  = ["signoff/nenagh_csc.limits.toml", "signoff/nenagh_csc_common.toml"]
+design   = "design_1_3.json"
+patience = 4
+
+# ---------------------------------------------------------------- files
+[vars]
+results = "build/flow/results/asap7/nenagh_csc/rev_1_3"
+stage   = "7_eco"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/$stage.gds"
