@@ -332,24 +332,61 @@ class Rewrite:
 
 
 # ---------------------------------------------------------------------------
+# Revisions
+# ---------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Revision:
+    version: int
+    first_slip_capture: bool
+
+
+BASE = Revision(version=0x01, first_slip_capture=False)
+REVISIONS = {"1.0": BASE, "1.1": BASE, "1.2": BASE,
+             "1.3": Revision(version=0x02, first_slip_capture=True)}
+DEFAULT_REVISION = "1.2"
+
+
+def id_value(taps, revision=BASE):
+    return 0x4E43 << 16 | revision.version << 8 | taps
+
+
+# ---------------------------------------------------------------------------
 # Counters
 # ---------------------------------------------------------------------------
 
 class Counters:
     """Slip counters, slip captures and word counter."""
 
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        self.first_slip_capture = revision.first_slip_capture
         self.slip_count = [0] * TRACES
         self.slip_capture = [0] * TRACES
         self.word_count = 0
 
-    def word(self, flag, quadrant, margin, y):
-        self.word_count = (self.word_count + 1) & 0xFFFFFFFF
+    def cycle(self, valid, flag, quadrant, margin, y, clear=0):
+        """One core_clk cycle with an output word or none, and the CLEAR
+        bits written in that cycle (bit 8 for the word counter)."""
         for k in range(TRACES):
-            if flag[k]:
+            slipped = valid and flag[k]
+            cleared = clear >> k & 1 == 1
+            captured = self.slip_capture[k] >> 31 == 1
+
+            # A clear meeting a slip counts and captures that slip
+            if cleared:
+                self.slip_count[k] = int(slipped)
+            elif slipped:
                 self.slip_count[k] = min(self.slip_count[k] + 1, 0xFFFF)
+            if slipped and (cleared or not captured or not self.first_slip_capture):
                 self.slip_capture[k] = (1 << 31 | quadrant[k] << 24 | margin[k] << 16
                                         | (y[k] & 0x3FF))
+            elif cleared:
+                self.slip_capture[k] = 0
+
+        if clear >> 8 & 1:
+            self.word_count = int(valid)
+        elif valid:
+            self.word_count = (self.word_count + 1) & 0xFFFFFFFF
 
     def registers(self):
         return self.slip_count + self.slip_capture + [self.word_count]
@@ -371,7 +408,7 @@ class Result:
     flag: list
 
 
-def run(in_valid, in_data, config, taps):
+def run(in_valid, in_data, config, taps, revision=BASE):
     """Run the block from cycle 0 and return every output row, the final
     counter values and the per-step decisions."""
     if taps % 2 or not 8 <= taps <= 24:
@@ -422,7 +459,7 @@ def run(in_valid, in_data, config, taps):
 
     # Rewrite, counters and output register
     rewrite = Rewrite()
-    counters = Counters()
+    counters = Counters(revision)
     out_valid = [False] * rows
     out_data = [0] * rows
     flag = [[False] * TRACES for _ in range(steps)]
@@ -430,7 +467,7 @@ def run(in_valid, in_data, config, taps):
         n = cycle - delay
         data, flag[n] = rewrite.word(accepted[n], unpack_symbols(in_data[n]), quadrant[n])
         if accepted[n]:
-            counters.word(flag[n], quadrant[n], margin[n], y[n])
+            counters.cycle(True, flag[n], quadrant[n], margin[n], y[n])
             out_valid[cycle] = True
             out_data[cycle] = data
 

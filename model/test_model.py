@@ -11,16 +11,22 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import generate_cases
-from nenagh_model import (BLOCK, CONFIG_END, TRACES, Config, PhaseModel, latency, rotate, run,
-                          unpack_phases, unpack_symbols, wrap)
+from nenagh_model import (BLOCK, CONFIG_END, DEFAULT_REVISION, REVISIONS, TRACES, Config,
+                          Counters, PhaseModel, id_value, latency, rotate, run, unpack_phases,
+                          unpack_symbols, wrap)
 
 TAPS = int(os.environ.get("SMOOTHER_TAPS", "16"))
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASE_FOLDERS = {
+    DEFAULT_REVISION: os.environ.get("MODEL_CASES") or os.path.join(ROOT, "tests", "cases"),
+    "1.3":            os.environ.get("MODEL_CASES_1_3") or os.path.join(ROOT, "tests", "cases_1_3"),
+}
 
 
 @functools.lru_cache(maxsize=None)
-def outcome(name, taps):
+def outcome(name, taps, revision=DEFAULT_REVISION):
     builder = next(builder for builder in generate_cases.CASES if builder.__name__ == name)
-    return generate_cases.build(builder, taps)
+    return generate_cases.build(builder, taps, REVISIONS[revision])
 
 
 # ---------------------------------------------------------------------------
@@ -86,24 +92,107 @@ def test_rotation_saturates():
 
 
 def test_counters_equal_flags():
-    for name in ("slips", "bubbles", "carriers"):
-        result = outcome(name, TAPS).result
-        count = [0] * TRACES
-        capture = [0] * TRACES
-        words = 0
-        for cycle, valid in enumerate(result.out_valid):
-            if not valid:
-                continue
-            words += 1
-            n = cycle - latency(TAPS)
-            for k in range(TRACES):
-                if result.out_data[cycle] >> (512 + k) & 1:
-                    count[k] += 1
-                    capture[k] = (1 << 31 | result.quadrant[n][k] << 24
-                                  | result.margin[n][k] << 16 | result.y[n][k] & 0x3FF)
-        assert result.counters[:TRACES] == count, f"{name}: slip counts"
-        assert result.counters[TRACES:2 * TRACES] == capture, f"{name}: slip captures"
-        assert result.counters[-1] == words, f"{name}: word count"
+    for revision in CASE_FOLDERS:
+        first_only = REVISIONS[revision].first_slip_capture
+        for name in ("slips", "bubbles", "carriers", "workload"):
+            result = outcome(name, TAPS, revision).result
+            count = [0] * TRACES
+            capture = [0] * TRACES
+            words = 0
+            for cycle, valid in enumerate(result.out_valid):
+                if not valid:
+                    continue
+                words += 1
+                n = cycle - latency(TAPS)
+                for k in range(TRACES):
+                    if result.out_data[cycle] >> (512 + k) & 1:
+                        count[k] += 1
+                        if first_only and capture[k]:
+                            continue
+                        capture[k] = (1 << 31 | result.quadrant[n][k] << 24
+                                      | result.margin[n][k] << 16 | result.y[n][k] & 0x3FF)
+            assert result.counters[:TRACES] == count, f"{revision} {name}: slip counts"
+            assert result.counters[TRACES:2 * TRACES] == capture, f"{revision} {name}: captures"
+            assert result.counters[-1] == words, f"{revision} {name}: word count"
+
+
+# The workload slips trace 1 twice, so its capture tells the revisions apart
+def test_revisions_share_data_path():
+    base = outcome("workload", TAPS, DEFAULT_REVISION).result
+    later = outcome("workload", TAPS, "1.3").result
+    assert later.out_data == base.out_data and later.out_valid == base.out_valid
+    assert later.counters[:TRACES] == base.counters[:TRACES]
+    assert later.counters[-1] == base.counters[-1]
+    assert base.counters[1] >= 2, f"trace 1 slips {base.counters[1]} times"
+    assert later.counters[TRACES + 1] != base.counters[TRACES + 1]
+
+
+def test_id_value():
+    assert id_value(16) == 0x4E430110
+    assert id_value(TAPS, REVISIONS["1.3"]) == 0x4E430200 | TAPS
+    for revision in ("1.0", "1.1", "1.2"):
+        assert id_value(TAPS, REVISIONS[revision]) == 0x4E430100 | TAPS
+
+
+# ---------------------------------------------------------------------------
+# Slip capture against CLEAR, cycle by cycle
+# ---------------------------------------------------------------------------
+
+def capture_value(quadrant, margin, y):
+    return 1 << 31 | quadrant << 24 | margin << 16 | y & 0x3FF
+
+
+def clock_counters(counters, slipping, quadrant, clear=0, valid=True):
+    flag = [k in slipping for k in range(TRACES)]
+    margin = [10 + k for k in range(TRACES)]
+    y = [64 * quadrant - 3 * k for k in range(TRACES)]
+    counters.cycle(valid, flag, [quadrant] * TRACES, margin, y, clear)
+    return {k: capture_value(quadrant, margin[k], y[k]) for k in slipping}
+
+
+def test_capture_rule():
+    for revision in CASE_FOLDERS:
+        first_only = REVISIONS[revision].first_slip_capture
+        counters = Counters(REVISIONS[revision])
+        expected = [0] * TRACES
+
+        # First slips of traces 1, 2 and 6
+        loaded = clock_counters(counters, {1, 2, 6}, 1)
+        for k, value in loaded.items():
+            expected[k] = value
+        assert counters.slip_capture == expected, f"{revision}: first slip"
+
+        # Second slip of traces 1 and 6, a bubble with a flag counts nothing
+        loaded = clock_counters(counters, {1, 6}, 2)
+        clock_counters(counters, {1, 2}, 3, valid=False)
+        if not first_only:
+            for k, value in loaded.items():
+                expected[k] = value
+        assert counters.slip_capture == expected, f"{revision}: second slip"
+        assert counters.slip_count == [0, 2, 1, 0, 0, 0, 2, 0]
+
+        # CLEAR of traces 1 and 2 in the cycle of a slip of trace 1
+        loaded = clock_counters(counters, {1}, 3, clear=0x006)
+        expected[1] = loaded[1]
+        expected[2] = 0
+        assert counters.slip_capture == expected, f"{revision}: clear with a slip"
+        assert counters.slip_count == [0, 1, 0, 0, 0, 0, 2, 0]
+
+        # CLEAR alone, then the next slip
+        clock_counters(counters, set(), 0, clear=0x042)
+        expected[1] = expected[6] = 0
+        assert counters.slip_capture == expected, f"{revision}: clear alone"
+        loaded = clock_counters(counters, {2, 6}, 0)
+        expected[2], expected[6] = loaded[2], loaded[6]
+        loaded = clock_counters(counters, {2, 6}, 1)
+        if not first_only:
+            expected[2], expected[6] = loaded[2], loaded[6]
+        assert counters.slip_capture == expected, f"{revision}: slips after a clear"
+        assert counters.slip_count == [0, 0, 2, 0, 0, 0, 2, 0]
+
+        # CLEAR bit 8 with a word restarts the word counter at 1
+        clock_counters(counters, set(), 0, clear=0x100)
+        assert counters.word_count == 1
 
 
 def test_latency():
@@ -144,26 +233,28 @@ def read_hex(path):
 
 
 def test_case_files_reproduce():
-    folder = os.environ.get("MODEL_CASES") or os.path.join(
-        os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-    with open(os.path.join(folder, "cases.txt")) as handle:
-        header, *entries = handle.read().splitlines()
-    assert f"--taps {TAPS}" in header, f"case files were made for another tap count: {header}"
-    assert len(entries) == len(generate_cases.CASES)
-    for entry in entries:
-        name, rows = entry.split()
-        base = os.path.join(folder, name)
-        assert read_hex(base + ".len.hex") == [int(rows)]
-        writes = [(line >> 32, line & 0xFFFFFFFF) for line in read_hex(base + ".cfg.hex")]
-        assert writes[-1][0] == CONFIG_END
-        rows_in = read_hex(base + ".in.hex")
-        in_valid = [bool(row >> 592) for row in rows_in]
-        in_data = [row & ((1 << 592) - 1) for row in rows_in]
-        result = run(in_valid, in_data, Config.from_writes(writes[:-1], TAPS), TAPS)
-        expected = [int(valid) << 520 | data
-                    for valid, data in zip(result.out_valid, result.out_data)]
-        assert read_hex(base + ".out.hex") == expected, f"{name}: output rows differ"
-        assert read_hex(base + ".cnt.hex") == result.counters, f"{name}: counters differ"
+    for revision, folder in CASE_FOLDERS.items():
+        with open(os.path.join(folder, "cases.txt")) as handle:
+            header, *entries = handle.read().splitlines()
+        assert f"--taps {TAPS}" in header, f"{folder} made for another tap count: {header}"
+        named = header.split("--revision ")[1] if "--revision " in header else DEFAULT_REVISION
+        assert named == revision, f"{folder} made for revision {named}"
+        assert len(entries) == len(generate_cases.CASES)
+        for entry in entries:
+            name, rows = entry.split()
+            base = os.path.join(folder, name)
+            assert read_hex(base + ".len.hex") == [int(rows)]
+            writes = [(line >> 32, line & 0xFFFFFFFF) for line in read_hex(base + ".cfg.hex")]
+            assert writes[-1][0] == CONFIG_END
+            rows_in = read_hex(base + ".in.hex")
+            in_valid = [bool(row >> 592) for row in rows_in]
+            in_data = [row & ((1 << 592) - 1) for row in rows_in]
+            result = run(in_valid, in_data, Config.from_writes(writes[:-1], TAPS), TAPS,
+                         REVISIONS[revision])
+            expected = [int(valid) << 520 | data
+                        for valid, data in zip(result.out_valid, result.out_data)]
+            assert read_hex(base + ".out.hex") == expected, f"{revision} {name}: output rows differ"
+            assert read_hex(base + ".cnt.hex") == result.counters, f"{revision} {name}: counters"
 
 
 # ---------------------------------------------------------------------------

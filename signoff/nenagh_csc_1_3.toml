@@ -15,3 +15,7 @@ stage   = "7_eco"
 synth = "$results/1_2_yosys.v"
 odb   = "$results/$stage.odb"
 gds   = "$results/$stage.gds"
+
+# ---------------------------------------------------------------- power
+[power]
+workload = "test=workload +revision=1.3"

@@ -89,7 +89,3 @@ top       = "hreset_repeat_tb"
 files     = ["tb/hreset_repeat_tb.sv", "tb/gate_enable_check.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+clock=running", "+clock=stopping"]
-
-# ---------------------------------------------------------------- power
-[power]
-workload = "test=workload"
