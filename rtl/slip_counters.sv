@@ -18,16 +18,8 @@ module slip_counters (
 );
 
   logic [7:0]  slipped;
-  logic [7:0]  capture_load;
 
   assign slipped = out_valid ? slip : 8'h00;
-
-  // With first-slip capture a slip loads only an empty capture or one
-  // cleared in the same cycle, so later slips wait for the next clear
-  always_comb begin
-    for (int k = 0; k < 8; k++)
-      capture_load[k] = slipped[k] & (~nenagh_revision::FIRST_SLIP_CAPTURE | ~slip_capture[19*k + 18] | clear_slip[k]);
-  end
 
   // ==========================================================================
   // Per-trace counter and capture
@@ -45,12 +37,12 @@ module slip_counters (
     end
   end
 
-  // Capture: captured flag, quadrant, margin, residual
+  // Capture: captured flag, quadrant, margin, residual. Revision 1.3 keeps the first slip until a clear
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       if (rst)
         slip_capture[19*k +: 19] <= 19'h0;
-      else if (capture_load[k])
+      else if (slipped[k] && (!nenagh_revision::FIRST_SLIP_CAPTURE || !slip_capture[19*k + 18] || clear_slip[k]))
         slip_capture[19*k +: 19] <= {1'b1, out_quadrant[2*k +: 2], out_margin[6*k +: 6], out_residual[10*k +: 10]};
       else if (clear_slip[k])
         slip_capture[19*k +: 19] <= 19'h0;
