@@ -62,7 +62,7 @@ signoff: eco
 	$(MAKE) own-checks
 
 own-checks:
-	$(MAKE) clock-report vt-share trunk-check port-distance ODB=$(FINAL_ODB)
+	$(MAKE) clock-report vt-share trunk-check port-distance spare-check ODB=$(FINAL_ODB)
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/shift_clocks.tcl
 	SCAN_INPUT=$(FINAL_ODB) scripts/scan_shift.sh
 	scripts/xcheck.sh

@@ -17,3 +17,7 @@ utl::info FLW 984 "$freed port registers freed after global placement"
 # The chains are stitched by location once the port registers stand at
 # their edges, so that the chains pass them where they are.
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Spare cells go in once the chains are stitched, so that no chain takes
+# their flops.
+source [file join [file dirname [info script]] spare_cells.tcl]

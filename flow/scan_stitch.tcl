@@ -213,7 +213,8 @@ for {set index 0} {$index < 16} {incr index} {
 # ---------------------------------------------------------------- scan enable tree
 # Timing-driven global placement has already buffered scan_en. Its SE pins
 # are taken off those buffers and grouped on a 12 um grid, each group under a
-# BUFx4 at its centroid, and the groups of each 48 um tile under a BUFx12f.
+# leaf buffer at its centroid, and the leaves of each 48 um tile under a
+# BUFx12f.
 # Left to placement repair, the net kept leaf nets of 100 pins that broke the
 # slew limit in the smoother lanes once routed.
 set scan_enable_net [lindex [[[$block findBTerm scan_en] getNet] getITerms] 0]
@@ -266,12 +267,35 @@ foreach iterm $scan_enable_pins {
   dict lappend groups [list [expr {$x / (12 * $dbu)}] [expr {$y / (12 * $dbu)}]] $iterm
 }
 
+# Each grid cell's leaf buffer is sized for its pins, at about 1.05 fF a
+# pin: BUFx4 for up to 40, BUFx8 up to 80 and BUFx12f up to 120, which keeps
+# each leaf near half of the slew limit with its wire. A cell of more pins is
+# cut by x into strips of equal count, one buffer a strip.
+proc scan_enable_leaf_master {count} {
+  if {$count <= 40} { return BUFx4_ASAP7_75t_L }
+  if {$count <= 80} { return BUFx8_ASAP7_75t_L }
+  return BUFx12f_ASAP7_75t_L
+}
+
 set tiles {}
+set leaves 0
 set serial 0
 dict for {key pins} $groups {
-  set buffer [scan_enable_buffer scan_enable_leaf_[incr serial] BUFx4_ASAP7_75t_L $pins]
+  set count [llength $pins]
+  set strips [expr {($count + 119) / 120}]
+  set by_x [lsort -integer -index 1 [lmap iterm $pins {
+    list $iterm [lindex [[$iterm getInst] getLocation] 0]
+  }]]
   lassign $key column row
-  dict lappend tiles [list [expr {$column / 4}] [expr {$row / 4}]] [$buffer findITerm A]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $count / $strips}]
+    set last [expr {($strip + 1) * $count / $strips - 1}]
+    set strip_pins [lmap pair [lrange $by_x $first $last] { lindex $pair 0 }]
+    set buffer [scan_enable_buffer scan_enable_leaf_[incr serial] \
+      [scan_enable_leaf_master [llength $strip_pins]] $strip_pins]
+    incr leaves
+    dict lappend tiles [list [expr {$column / 4}] [expr {$row / 4}]] [$buffer findITerm A]
+  }
 }
 
 set serial 0
@@ -294,4 +318,4 @@ foreach inst [lreverse $placement_buffers] {
   incr removed
 }
 utl::info FLW 922 [format "scan enable tree: %d SE pins, %d leaf buffers under %d tile buffers, %d placement buffers removed" \
-  [llength $scan_enable_pins] [dict size $groups] [dict size $tiles] $removed]
+  [llength $scan_enable_pins] $leaves [dict size $tiles] $removed]

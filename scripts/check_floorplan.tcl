@@ -256,7 +256,8 @@ foreach inst [$block getInsts] {
     incr scan_flops
     set net [[$inst findITerm SE] getNet]
     if {$net eq "NULL"} { lappend loose_enables [$inst getName] }
-  } elseif {[string match DFF* $master] || [string match SDFL* $master]} {
+  } elseif {([string match DFF* $master] || [string match SDFL* $master]) &&
+            ![string match spare_* [$inst getName]]} {
     lappend plain_flops [$inst getName]
   }
 }

@@ -11,13 +11,16 @@ SPEF_FAST ?=
 OWN_CHECK = ODB=$(ODB) SPEF=$(SPEF) SPEF_FAST=$(SPEF_FAST) \
             openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: clock-report vt-share trunk-check trunk-plan
+.PHONY: clock-report vt-share trunk-check trunk-plan spare-check
 
 clock-report:
 	$(OWN_CHECK) scripts/clock_report.tcl
 
 vt-share:
 	$(OWN_CHECK) scripts/vt_share.tcl
+
+spare-check:
+	ODB=$(ODB) openroad -no_init -exit scripts/spare_check.tcl
 
 trunk-check:
 	PLAN=check $(OWN_CHECK) scripts/clock_report.tcl

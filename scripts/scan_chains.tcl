@@ -131,13 +131,16 @@ proc clock_root {net} {
 }
 
 # ---------------------------------------------------------------- synchronizers
+# Spare flops stay off the chains until a change uses them.
 # sync_2ff keeps its two flops as stage and q under the instance's name
 set second_stages {}
 set first_stages {}
 set scan_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} { incr plain_flops }
+  if {[string match DFF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    incr plain_flops
+  }
   if {![is_scan_flop $inst]} continue
   incr scan_flops
   if {[regexp {^(.*)/q\$} [plain $inst] -> parent]} {

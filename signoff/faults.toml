@@ -87,3 +87,11 @@ build   = "env ODB=build/flow/results/asap7/nenagh_csc/base/7_eco.odb openroad -
 command = "make port-distance"
 says    = "ports fail: 1 over"
 needs   = ["build/flow/results/asap7/nenagh_csc/base/7_eco.odb"]
+
+# ---------------------------------------------------------------- spare cells
+[[fault]]
+name    = "spare_cluster_removed"
+build   = "env ODB=build/flow/results/asap7/nenagh_csc/base/7_eco.odb openroad -no_init -threads 2 -exit tests/cases/faults/spare_cluster_removed.tcl"
+command = "make spare-check"
+says    = "FAIL  reach"
+needs   = ["build/flow/results/asap7/nenagh_csc/base/7_eco.odb"]

@@ -9,7 +9,7 @@ patience = 4
 # ---------------------------------------------------------------- files
 [vars]
 results = "build/flow/results/asap7/nenagh_csc/rev_1_3"
-stage   = "7_eco"
+stage   = "8_metal"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -1,0 +1,393 @@
+# ============================================================================
+# metal_eco.tcl  Revision 1.3 from spare cells and wiring only
+# ============================================================================
+
+# Run by ORFS's run target (make metal-eco) for the rev_1_3 variant. It reads
+# the routed base block, builds the change from spare cells found by query,
+# reroutes the touched nets and writes 8_metal.odb, .def, .spef and .gds.
+set base_results $::env(BASE_RESULTS)
+set results      $::env(RESULTS_DIR)
+set block_name   8_metal
+
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner slow $library }
+foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
+read_db $base_results/7_eco.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/${block_name}_patch.txt w]
+
+# ---------------------------------------------------------------- netlist queries
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
+proc driver_of {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+}
+
+# The net above a chain of buffers.
+proc root_of {net} {
+  while {1} {
+    set inst [driver_of $net]
+    if {$inst eq "NULL" || ![is_buffer $inst]} { return $net }
+    set net [lindex [input_nets $inst] 0]
+  }
+}
+
+# Registers and ports that a cell's output reaches through logic.
+proc endpoints_of {inst} {
+  set found {}
+  set seen [dict create [$inst getName] 1]
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [output_net $current]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { dict set found port 1 }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[dict exists $seen [$load getName]]} continue
+      dict set seen [$load getName] 1
+      set master [$load getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        dict set found [$load getName] 1
+      } else {
+        lappend pending $load
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc serves_only {inst registers} {
+  foreach endpoint [endpoints_of $inst] {
+    if {[lsearch -exact $registers $endpoint] < 0} { return 0 }
+  }
+  return 1
+}
+
+# Cells in the fan-in of the given pins, through logic, up to depth levels.
+proc fanin_cells {iterms depth} {
+  set cells {}
+  set pending [lmap iterm $iterms { list [$iterm getNet] 0 }]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || $level >= $depth} continue
+    set inst [driver_of $net]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} continue
+    if {[dict exists $cells [$inst getName]]} continue
+    dict set cells [$inst getName] $inst
+    foreach input [input_nets $inst] { lappend pending [list $input [expr {$level + 1}]] }
+  }
+  return [dict values $cells]
+}
+
+# ---------------------------------------------------------------- spares
+# A free spare has every input on its cluster's tie net. The nearest free
+# spare of a kind is taken, its dont_touch lifted and its inputs untied.
+set used_spares {}
+proc take_spare {kind x y} {
+  set best NULL
+  set best_distance inf
+  foreach inst [$::block getInsts] {
+    if {![regexp "^(spare_\\d+)_${kind}_\\d+\$" [$inst getName] -> cluster]} continue
+    if {[lsearch -exact $::used_spares [$inst getName]] >= 0} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne "${cluster}_tie_low"} { set free 0 }
+    }
+    if {!$free} continue
+    lassign [$inst getLocation] sx sy
+    set distance [expr {hypot($sx - $x, $sy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+      set best_at [list $sx $sy]
+    }
+  }
+  if {$best eq "NULL"} { utl::error FLW 940 "no free spare $kind left" }
+  lassign $best_at sx sy
+  lappend ::used_spares [$best getName]
+  $best setDoNotTouch 0
+  foreach iterm [$best getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set tie_net [$iterm getNet]
+    $tie_net setDoNotTouch 0
+    $iterm disconnect
+    dict set ::touched_nets [$tie_net getName] $tie_net
+  }
+  puts $::report [format "spare %-22s %-22s at (%.2f, %.2f), %.1f um from (%.2f, %.2f)" \
+    [$best getName] [[$best getMaster] getName] [expr {$sx / double($::dbu)}] [expr {$sy / double($::dbu)}] \
+    [expr {$best_distance / $::dbu}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  return $best
+}
+
+set touched_nets {}
+set skip_spares {}
+set copies 0
+proc hook {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    dict set ::touched_nets [$old getName] $old
+  }
+  $iterm connect $net
+  dict set ::touched_nets [$net getName] $net
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create $::block $name]
+}
+
+proc centroid {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $insts])}] [expr {round($sum_y / [llength $insts])}]]
+}
+
+proc serves_some {net registers} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[serves_only $load $registers]} { return 1 }
+    if {[is_buffer $load] && [serves_some [output_net $load] $registers]} { return 1 }
+  }
+  return 0
+}
+
+# A two-input AND, NAND, OR or NOR, or an inverter, rebuilt from spares with
+# one input on a new net. Returns the copy's output net.
+proc copy_gate {inst pin new} {
+  set master [[$inst getMaster] getName]
+  lassign [$inst getLocation] x y
+  set output [new_net eco_copy_[incr ::copies]]
+  if {[regexp {^INV} $master]} {
+    set gates [list [take_spare inv $x $y]]
+  } elseif {[regexp {^(N?)(AND|OR)2} $master -> inverted kind]} {
+    set gates [list [take_spare [expr {$kind eq "AND" ? "nand2" : "nor2"}] $x $y]]
+    if {$inverted eq ""} { lappend gates [take_spare inv $x $y] }
+    foreach input {A B} {
+      hook [lindex $gates 0] $input [expr {$input eq $pin ? $new : [[$inst findITerm $input] getNet]}]
+    }
+  } else {
+    utl::error FLW 947 "[$inst getName] ($master) is shared and has no spare equivalent"
+  }
+  if {[llength $gates] == 1} {
+    if {[regexp {^INV} $master]} { hook [lindex $gates 0] A $new }
+    hook [lindex $gates 0] Y $output
+  } else {
+    set middle [new_net eco_copy_[incr ::copies]]
+    hook [lindex $gates 0] Y $middle
+    hook [lindex $gates 1] A $middle
+    hook [lindex $gates 1] Y $output
+  }
+  puts $::report "copy of [$inst getName] ($master) from [lmap gate $gates { $gate getName }]"
+  lappend ::skip_spares {*}[lmap gate $gates { $gate getName }]
+  return $output
+}
+
+# Moves the loads of a signal's tree that serve only the given registers
+# onto a new net. A buffer that serves only them moves whole, and a shared
+# gate in front of such loads is copied from spares.
+proc move_loads {net new registers} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[lsearch -exact $::skip_spares [$load getName]] >= 0} continue
+    set output [output_net $load]
+    if {[serves_only $load $registers]} {
+      hook $load [[$iterm getMTerm] getName] $new
+      incr moved
+    } elseif {[is_buffer $load]} {
+      incr moved [move_loads $output $new $registers]
+    } elseif {$output ne "NULL" && [serves_some $output $registers]} {
+      set copy [copy_gate $load [[$iterm getMTerm] getName] $new]
+      incr moved [move_loads $output $copy $registers]
+    }
+  }
+  return $moved
+}
+
+# ---------------------------------------------------------------- first-slip capture
+# Each trace's capture registers read the slip only through ns = NAND(valid,
+# slip) and, in most traces, s = AND(valid, slip). In revision 1.3 they read
+# ns' = OAI21(~flag, clear, s) and s' = ~ns' in their place, so that a slip
+# loads the capture only when it is empty or cleared in the same cycle.
+set valid_port [[$block findBTerm out_valid] getNet]
+set valid_root [root_of [lindex [input_nets [driver_of $valid_port]] 0]]
+
+proc in_tree {net root} {
+  return [expr {[root_of $net] eq $root}]
+}
+
+for {set trace 0} {$trace < 8} {incr trace} {
+  set registers {}
+  set captures {}
+  for {set bit 0} {$bit < 19} {incr bit} {
+    set name [format {u_slip_counters/slip_capture\[%d\]$_SDFFE_PP0P_} [expr {19 * $trace + $bit}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 941 "capture register $name not found" }
+    lappend registers $name
+    lappend captures $inst
+  }
+  set flag [lindex $captures 18]
+  set clear [$block findNet [format {clear_slip\[%d\]} $trace]]
+  if {$clear eq "NULL"} { utl::error FLW 942 "net clear_slip\[$trace\] not found" }
+
+  set nand_gate NULL
+  set and_gate NULL
+  foreach inst [fanin_cells [lmap capture $captures { $capture findITerm D }] 6] {
+    set master [[$inst getMaster] getName]
+    set inputs [input_nets $inst]
+    if {[llength $inputs] != 2} continue
+    set on_valid [lmap input $inputs { in_tree $input $valid_root }]
+    if {[lsearch $on_valid 1] < 0} continue
+    set slip [root_of [lindex $inputs [lsearch $on_valid 0]]]
+    if {[string match NAND2* $master]} {
+      set nand_gate $inst
+      set slip_net $slip
+    } elseif {[string match AND2* $master]} {
+      set and_gate $inst
+      set and_slip $slip
+    }
+  }
+  if {$nand_gate eq "NULL"} { utl::error FLW 943 "trace $trace: no NAND of valid and slip in the capture cone" }
+  if {$and_gate ne "NULL" && $and_slip ne $slip_net} {
+    utl::error FLW 944 "trace $trace: AND and NAND read different slip nets"
+  }
+
+  lassign [centroid $captures] x y
+  set hold_n [new_net eco_capture_slip_n_$trace]
+  set oai [take_spare oai21 $x $y]
+  hook $oai A1 [[$flag findITerm QN] getNet]
+  hook $oai A2 $clear
+  hook $oai Y  $hold_n
+  set inverter [take_spare inv $x $y]
+  lappend skip_spares [$oai getName] [$inverter getName]
+  set ns [output_net $nand_gate]
+  if {$and_gate ne "NULL"} {
+    set load [new_net eco_capture_slip_$trace]
+    hook $oai B [output_net $and_gate]
+    hook $inverter A $hold_n
+    hook $inverter Y $load
+    set moved_and [move_loads [output_net $and_gate] $load $registers]
+  } else {
+    set slipped [new_net eco_capture_valid_slip_$trace]
+    hook $inverter A $ns
+    hook $inverter Y $slipped
+    hook $oai B $slipped
+    set moved_and 0
+  }
+  set moved_nand [move_loads $ns $hold_n $registers]
+  puts $report [format "trace %d: ns %s (%s), s %s, %d pins moved to ns', %d to s'" $trace \
+    [$nand_gate getName] [[$nand_gate getMaster] getName] \
+    [expr {$and_gate eq "NULL" ? "-" : [$and_gate getName]}] $moved_nand $moved_and]
+  if {$moved_nand == 0} { utl::error FLW 945 "trace $trace: no capture pin read ns" }
+}
+
+# ---------------------------------------------------------------- identification version
+# ID reads 0x02 in bits 15:8. A read of the ID or STATUS word (not_id_status
+# low) clears HRDATA[8], and an ID read (haddr[2] low) sets HRDATA[9].
+set bit8 [$block findInst {u_ahb_slave/hrdata\[8\]$_DFFE_PP_}]
+set bit9 [$block findInst {u_ahb_slave/hrdata\[9\]$_SDFFCE_PP0P_}]
+set decode [$block findInst {u_ahb_slave/_409_}]
+if {$bit8 eq "NULL" || $bit9 eq "NULL" || $decode eq "NULL" || ![string match OR4* [[$decode getMaster] getName]]} {
+  utl::error FLW 946 "ID read registers or their address decode not found"
+}
+set not_id_status [output_net $decode]
+# haddr[2] is taken behind its input buffer.
+set haddr2 [[$block findBTerm haddr\[2\]] getNet]
+foreach iterm [$haddr2 getITerms] {
+  if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} { set haddr2 [output_net [$iterm getInst]] }
+}
+
+lassign [centroid [list $bit8 $bit9]] x y
+set d8 [[$bit8 findITerm D] getNet]
+set nand [take_spare nand2 $x $y]
+set inverter [take_spare inv $x $y]
+set cleared [new_net eco_id_bit8_n]
+set d8_new [new_net eco_id_bit8]
+hook $nand A $d8
+hook $nand B $not_id_status
+hook $nand Y $cleared
+hook $inverter A $cleared
+hook $inverter Y $d8_new
+hook $bit8 D $d8_new
+
+set d9 [[$bit9 findITerm D] getNet]
+set inverter [take_spare inv $x $y]
+set oai [take_spare oai21 $x $y]
+set d9_n [new_net eco_id_bit9_n]
+set d9_new [new_net eco_id_bit9]
+hook $inverter A $d9
+hook $inverter Y $d9_n
+hook $oai A1 $not_id_status
+hook $oai A2 $haddr2
+hook $oai B $d9_n
+hook $oai Y $d9_new
+hook $bit9 D $d9_new
+puts $report "ID: bit 8 behind [$nand getName], bit 9 behind [$oai getName], address from [$haddr2 getName]"
+
+# ---------------------------------------------------------------- routing
+# Cells stay where they are. Only the nets whose pins changed are routed
+# again, and the spares' tie nets keep their remaining pins.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+dict for {name net} $touched_nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  puts $report "rerouted $name"
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/${block_name}_drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+close $report
+
+write_db $results/$block_name.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $results/$block_name.def
+
+# ---------------------------------------------------------------- extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $results/$block_name.spef
+
+# ---------------------------------------------------------------- stream
+exec $::env(KLAYOUT_CMD) -zz -rd design_name=$::env(DESIGN_NAME) \
+  -rd in_def=$results/$block_name.def \
+  -rd in_files=$::env(GDS_FILES) \
+  -rd seal_file= \
+  -rd out_file=$results/$block_name.gds \
+  -rd tech_file=$::env(OBJECTS_DIR)/klayout.lyt \
+  -rd layer_map= \
+  -r $::env(UTILS_DIR)/def2stream.py >@ stdout 2>@ stderr
