@@ -65,4 +65,14 @@ own-checks:
 	$(MAKE) clock-report vt-share trunk-check port-distance spare-check ODB=$(FINAL_ODB)
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/shift_clocks.tcl
 	SCAN_INPUT=$(FINAL_ODB) scripts/scan_shift.sh
-	scripts/xcheck.sh
+	DESIGN_JSON=$(DESIGN_JSON) scripts/xcheck.sh
+
+# Revision 1.3: the metal-only change on the base's routed block, its whole
+# sign-off run and the own checks on it.
+FINAL_ODB_1_3 := build/flow/results/asap7/nenagh_csc/rev_1_3/8_metal.odb
+DESIGN_JSON   ?= design.json
+
+.PHONY: signoff-1-3
+signoff-1-3: metal-eco
+	signoff run signoff/nenagh_csc_1_3.toml -j $(THREADS) --record
+	$(MAKE) own-checks FINAL_ODB=$(FINAL_ODB_1_3) DESIGN_JSON=design_1_3.json

@@ -749,6 +749,52 @@ Once routed, the ECO stage takes out every hold cell whose endpoints keep
 20 ps of hold slack without it on the extracted wires, in both modes at SS,
 TT and FF. The counts by cause are given in runs 024 and 025.
 
+11.7 Spare cells
+----------------
+
+Spare cells let a later change be made in the metal layers alone. They are
+placed after global placement in 45 clusters, on a grid of 8 by 5 over the
+core moved onto the nearest rows, with further clusters where a point of the
+rows would otherwise lie more than 17.5 um from one. Legalization leaves
+every point of the standard-cell rows within 20 um of a spare, which
+scripts/spare_check.tcl measures on the routed database. Each region
+(ctl, phm, vit, sym) holds at least one cluster.
+
+Each cluster holds the cells given in the following table, chosen for a
+patch of a few gates: the two-input gates and inverters of any logic
+change, an AOI and two OAI for enables and muxes, an XOR for compares, a
+buffer for a longer wire, a flop and both tie sources.
+
+================  ======  ===================================
+Cell              Count   Use
+================  ======  ===================================
+INVx1             3       inversion, single-rail logic
+NAND2x1           2       two-input logic
+NOR2x1            2       two-input logic
+AOI21x1           1       and-or-invert
+OAI21x1           2       or-and-invert, qualified enables
+XOR2x1            1       compare, parity
+BUFx2             1       a longer wire
+DFFHQNx1          1       a register
+TIEHIx1, TIELOx1  1 each  constant sources for the patch
+================  ======  ===================================
+
+The 675 spare cells (1.1% of the 61,389 logic cells) take 65.6 um2, and
+the cluster's own tie cells a further 2.0 um2. They are counted apart from
+the standard-cell area target. Their inputs are tied low by a tie cell of
+their cluster, their outputs are open, and the gates and ties are
+dont_touch, so that repair neither sizes nor removes them.
+
+A spare flop's clock is a sink of its region's gated tree, joined to the
+gate's clock net at placement and built into the tree with the other sinks.
+A tied clock pin would cost nothing in the tree, but sign-off's constrained
+check runs check_setup, which reports a register clock pin without a clock,
+so that choice cannot be signed off. The clocked flops (D tied low) cost
+about 0.5 fF of leaf load each and about 0.7 uW each of clock power at SS
+from the cell's internal clock power and its pin, about 0.03 mW for all 45.
+They are behind the regional gates, so the gated share does not fall. The
+measured cost is given in the release 1.2 run record.
+
 12 Targets
 ==========
 

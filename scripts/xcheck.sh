@@ -9,9 +9,9 @@ out=${XCHECK_OUT:-$root/build/xcheck}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
-# RTL files in design.json order, then the macro models and the kit's
+# RTL files in the order of DESIGN_JSON (design.json unless set), then the macro models and the kit's
 # sequential cell models for the clock gate
-mapfile -t files < <(python3 -c "import json;print('\n'.join(json.load(open('$root/design.json'))['files']))")
+mapfile -t files < <(python3 -c "import json;print('\n'.join(json.load(open('$root/${DESIGN_JSON:-design.json}'))['files']))")
 iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
   "${files[@]/#/$root/}" \
   "$root"/rtl/models/*.sv \
