@@ -391,3 +391,102 @@ that covers it.
      - minor
      - Judged by the enable check of scripts/clock_report.tcl.
      - run 025: phm enable setup +188.7 ps at SS and +357.1 ps at FF
+
+4 Review of revision 1.3 and its metal-only change
+==================================================
+
+The specification revision of 1.3 (sections 8.3 and 13, interface 3.2, 3.3
+and 5) and the plan of its metal-only change (doc/metal_eco.rst, with
+flow/metal_eco.tcl and the spare cells of specification 11.7) were reviewed
+before the change was first routed. The review applied the plan's patch to
+the synthesized base netlist and found the capture and ID formulas right in
+a bounded comparison with Yosys. Each finding below gives the case, its
+severity, what was done and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The frozen start is whatever the checkout rebuilds, and no release
+       1.2 with spare cells exists yet, so the base of the change can move.
+     - serious
+     - Release 1.2 is built and signed off before release 1.3, and its
+       record gives the base GDS checksum, which the 1.3 release run
+       compares before the change.
+     - release 1.2 and 1.3 run records (open)
+   * - E2
+     - Rerouting a touched net deletes all of its wire, so a net with M6
+       segments changes the M6 and V5 masks.
+     - serious
+     - The change routes on M2 to M5 only, warns for every touched net that
+       had wires on M6 or M7 (FLW-0949), and the GDS files are compared
+       layer by layer (scripts/mask_diff.py).
+     - sign-off frozen (M6, M7, V6) on 8_metal, mask_diff in the run record
+   * - E3
+     - Spares taken one at a time ended up to 70 um from their loads on
+       1 GHz paths, and spares cannot be resized.
+     - serious
+     - Each patch takes all its cells from the one nearest cluster that
+       has them, and the record gives each spare's distance.
+     - sign-off slack and electrical on 8_metal
+   * - E4
+     - The OAI21 on each capture flag's QN adds load to a scan flop's
+       output that also drives SI.
+     - moderate
+     - The OAI21 comes from the cluster nearest the trace's captures.
+     - sign-off electrical and shift slack, own scan shift on 8_metal
+   * - E5
+     - The new short paths (flag QN to capture D, haddr[2] to HRDATA[9])
+       may miss hold, which only spare buffers can mend.
+     - moderate
+     - Judged by sign-off hold at FF and TT in both modes.
+     - sign-off slack on 8_metal
+   * - E6
+     - A capture pin could be left on the old signal without an error.
+     - moderate
+     - After each trace the change traces every capture D cone and stops
+       (FLW-0948) if one still reads the old NAND or AND other than through
+       the trace's OAI21.
+     - FLW-0948 in flow/metal_eco.tcl, sign-off equiv; on a development
+       database equiv failed on 14 capture registers of trace 4 before the
+       shared-gate copy was added
+   * - E7
+     - The frozen section left out the clock tree, M1 and V5.
+     - moderate
+     - The clock tree is added. M1 and V5 are added where the layer
+       comparison shows them unchanged.
+     - sign-off frozen on 8_metal
+   * - E8
+     - Integration views of 1.3 (netlist, Liberty, SDC) and a record of the
+       spares used and left were missing.
+     - moderate
+     - make handoff runs on the 1.3 block, and the run record lists the
+       spares used, the spares left per cluster and the slack before and
+       after.
+     - release 1.3 run record (open)
+   * - E9
+     - The full ID value was not given, and the reset behaviour of the
+       captures was not stated.
+     - minor
+     - Interface 3.2 gives 0x4E430108 and 0x4E430208 (N = 8), and 5.1 and
+       5.2 say that a core reset clears the captures and an AHB reset does
+       not.
+     - bench ID check in every run; test=core_reset, test=hreset
+   * - E10
+     - No outcome was given for a read of SLIP_CAPTURE or WORD_COUNT in the
+       cycle that changes it.
+     - minor
+     - Interface 3.3 gives either value, whole, order free.
+     - not tested directly
+   * - E11
+     - The clusters near the capture registers hold few OAI21 cells for
+       nine patches.
+     - minor
+     - Covered by the joint choice of E3.
+     - the patch report in the run record

@@ -115,7 +115,8 @@ Offset    Name            Domain  Type   Fields                      Reset
 k runs from 0 to 7. COEF i is mapped for i < N/2 only. STATUS.CORE_RESET is 1
 while the core side is in reset as seen from hclk.
 
-The version VV is 0x01 in releases 1.0 to 1.2 and 0x02 in revision 1.3.
+The version VV is 0x01 in releases 1.0 to 1.2 and 0x02 in revision 1.3, so
+with N = 8 the ID reads 0x4E430108 and 0x4E430208.
 SLIP_CAPTURE k holds the latest slip of trace k in releases 1.0 to 1.2, and
 the first slip of trace k after reset or after a CLEAR of trace k in revision
 1.3 (specification section 8.3). Its captured bit is 1 while it holds a slip,
@@ -146,6 +147,9 @@ CLEAR of trace k, no slip of trace k             SLIP_COUNT k = 0,
                                                  SLIP_CAPTURE k = 0
 CLEAR bit 8 and a valid output word              WORD_COUNT = 1
 read of SLIP_COUNT k and a slip of trace k       either value, order free
+read of SLIP_CAPTURE k and a slip that loads it  the old or the new capture,
+                                                 whole, order free
+read of WORD_COUNT and a valid output word       either value, order free
 write of WEIGHT, COEF, CTRL or PENALTY while     each word sees the old or the
 words flow                                       new value of each register as
                                                  a whole, order free
@@ -169,8 +173,9 @@ one.
 5.1 Core reset alone
 --------------------
 
-core_rst_n low clears the datapath, the configuration and the counters and
-drops in_ready two to three core_clk cycles later. The hclk side sees the core
+core_rst_n low clears the datapath, the configuration, the counters and the
+slip captures, and drops in_ready two to three core_clk cycles later. In
+revision 1.3 the first slip after the reset is the one that a capture holds. The hclk side sees the core
 in reset through its own synchronizer of core_rst_n, so STATUS.CORE_RESET rises
 and core-domain accesses end with ERROR even when core_clk is not running.
 After release, in_ready rises in cycle 0 and a word presented in that cycle is
@@ -183,7 +188,8 @@ cycles after STATUS.CORE_RESET falls ends with ERROR.
 
 hresetn low returns the slave to idle with hreadyout high. The master must
 drive IDLE while hresetn is low, as AHB-Lite requires. The datapath runs
-on with its configuration, and the counters keep counting. A write cut off by
+on with its configuration, the counters keep counting, and the slip
+captures keep what they hold. A write cut off by
 the reset takes effect once or not at all, and no access is performed that the
 bus did not issue. An access whose address phase comes in the first cycle
 after hresetn rises at the port is held with wait states until the

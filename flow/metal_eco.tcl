@@ -104,44 +104,66 @@ proc fanin_cells {iterms depth} {
 }
 
 # ---------------------------------------------------------------- spares
-# A free spare has every input on its cluster's tie net. The nearest free
-# spare of a kind is taken, its dont_touch lifted and its inputs untied.
-set used_spares {}
-proc take_spare {kind x y} {
-  set best NULL
-  set best_distance inf
+# A free spare has every input on its cluster's tie net. Spares are taken a
+# group at a time from the one cluster, nearest to the group's loads, that
+# has every kind the group needs, so that a patch's cells sit together.
+proc free_spares {} {
+  set free {}
   foreach inst [$::block getInsts] {
-    if {![regexp "^(spare_\\d+)_${kind}_\\d+\$" [$inst getName] -> cluster]} continue
+    if {![regexp {^(spare_\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster kind]} continue
     if {[lsearch -exact $::used_spares [$inst getName]] >= 0} continue
-    set free 1
+    set tied 1
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getName] ne "${cluster}_tie_low"} { set free 0 }
+      if {$net eq "NULL" || [$net getName] ne "${cluster}_tie_low"} { set tied 0 }
     }
-    if {!$free} continue
-    lassign [$inst getLocation] sx sy
-    set distance [expr {hypot($sx - $x, $sy - $y)}]
+    if {$tied} { dict lappend free $cluster [list $kind $inst] }
+  }
+  return $free
+}
+
+set used_spares {}
+proc take_spares {kinds x y} {
+  set best {}
+  set best_distance inf
+  dict for {cluster cells} [free_spares] {
+    set chosen {}
+    foreach kind $kinds {
+      set found 0
+      foreach cell $cells {
+        lassign $cell cell_kind inst
+        if {$cell_kind ne $kind || [lsearch -exact $chosen $inst] >= 0} continue
+        lappend chosen $inst
+        set found 1
+        break
+      }
+      if {!$found} break
+    }
+    if {[llength $chosen] != [llength $kinds]} continue
+    lassign [[lindex $chosen 0] getLocation] cx cy
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
     if {$distance < $best_distance} {
-      set best $inst
+      set best $chosen
       set best_distance $distance
-      set best_at [list $sx $sy]
     }
   }
-  if {$best eq "NULL"} { utl::error FLW 940 "no free spare $kind left" }
-  lassign $best_at sx sy
-  lappend ::used_spares [$best getName]
-  $best setDoNotTouch 0
-  foreach iterm [$best getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set tie_net [$iterm getNet]
-    $tie_net setDoNotTouch 0
-    $iterm disconnect
-    dict set ::touched_nets [$tie_net getName] $tie_net
+  if {![llength $best]} { utl::error FLW 940 "no cluster has free spares of kinds $kinds" }
+  foreach inst $best {
+    lappend ::used_spares [$inst getName]
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set tie_net [$iterm getNet]
+      $tie_net setDoNotTouch 0
+      $iterm disconnect
+      dict set ::touched_nets [$tie_net getName] $tie_net
+    }
+    lassign [$inst getLocation] sx sy
+    puts $::report [format "spare %-22s %-22s at (%.2f, %.2f), %.1f um from the loads' centre (%.2f, %.2f)" \
+      [$inst getName] [[$inst getMaster] getName] [expr {$sx / double($::dbu)}] [expr {$sy / double($::dbu)}] \
+      [expr {hypot($sx - $x, $sy - $y) / $::dbu}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   }
-  puts $::report [format "spare %-22s %-22s at (%.2f, %.2f), %.1f um from (%.2f, %.2f)" \
-    [$best getName] [[$best getMaster] getName] [expr {$sx / double($::dbu)}] [expr {$sy / double($::dbu)}] \
-    [expr {$best_distance / $::dbu}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
   return $best
 }
 
@@ -191,10 +213,11 @@ proc copy_gate {inst pin new} {
   lassign [$inst getLocation] x y
   set output [new_net eco_copy_[incr ::copies]]
   if {[regexp {^INV} $master]} {
-    set gates [list [take_spare inv $x $y]]
+    set gates [take_spares inv $x $y]
   } elseif {[regexp {^(N?)(AND|OR)2} $master -> inverted kind]} {
-    set gates [list [take_spare [expr {$kind eq "AND" ? "nand2" : "nor2"}] $x $y]]
-    if {$inverted eq ""} { lappend gates [take_spare inv $x $y] }
+    set kinds [expr {$kind eq "AND" ? "nand2" : "nor2"}]
+    if {$inverted eq ""} { lappend kinds inv }
+    set gates [take_spares $kinds $x $y]
     foreach input {A B} {
       hook [lindex $gates 0] $input [expr {$input eq $pin ? $new : [[$inst findITerm $input] getNet]}]
     }
@@ -266,7 +289,7 @@ for {set trace 0} {$trace < 8} {incr trace} {
 
   set nand_gate NULL
   set and_gate NULL
-  foreach inst [fanin_cells [lmap capture $captures { $capture findITerm D }] 6] {
+  foreach inst [fanin_cells [lmap capture $captures { $capture findITerm D }] 10] {
     set master [[$inst getMaster] getName]
     set inputs [input_nets $inst]
     if {[llength $inputs] != 2} continue
@@ -288,11 +311,10 @@ for {set trace 0} {$trace < 8} {incr trace} {
 
   lassign [centroid $captures] x y
   set hold_n [new_net eco_capture_slip_n_$trace]
-  set oai [take_spare oai21 $x $y]
+  lassign [take_spares {oai21 inv} $x $y] oai inverter
   hook $oai A1 [[$flag findITerm QN] getNet]
   hook $oai A2 $clear
   hook $oai Y  $hold_n
-  set inverter [take_spare inv $x $y]
   lappend skip_spares [$oai getName] [$inverter getName]
   set ns [output_net $nand_gate]
   if {$and_gate ne "NULL"} {
@@ -309,6 +331,27 @@ for {set trace 0} {$trace < 8} {incr trace} {
     set moved_and 0
   }
   set moved_nand [move_loads $ns $hold_n $registers]
+
+  # No capture register may still read the old signals other than through
+  # this trace's OAI21.
+  set old_gates [list [$nand_gate getName]]
+  if {$and_gate ne "NULL"} { lappend old_gates [$and_gate getName] }
+  set pending [lmap capture $captures { $capture findITerm D }]
+  set seen {}
+  while {[llength $pending]} {
+    set net [[lindex $pending 0] getNet]
+    set pending [lrange $pending 1 end]
+    set inst [driver_of $net]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || $inst eq $oai} continue
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[lsearch -exact $old_gates [$inst getName]] >= 0} {
+      utl::error FLW 948 "trace $trace: a capture register still reads [$inst getName]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend pending $iterm }
+    }
+  }
   puts $report [format "trace %d: ns %s (%s), s %s, %d pins moved to ns', %d to s'" $trace \
     [$nand_gate getName] [[$nand_gate getMaster] getName] \
     [expr {$and_gate eq "NULL" ? "-" : [$and_gate getName]}] $moved_nand $moved_and]
@@ -333,8 +376,7 @@ foreach iterm [$haddr2 getITerms] {
 
 lassign [centroid [list $bit8 $bit9]] x y
 set d8 [[$bit8 findITerm D] getNet]
-set nand [take_spare nand2 $x $y]
-set inverter [take_spare inv $x $y]
+lassign [take_spares {nand2 inv inv oai21} $x $y] nand inverter inverter_9 oai
 set cleared [new_net eco_id_bit8_n]
 set d8_new [new_net eco_id_bit8]
 hook $nand A $d8
@@ -345,8 +387,7 @@ hook $inverter Y $d8_new
 hook $bit8 D $d8_new
 
 set d9 [[$bit9 findITerm D] getNet]
-set inverter [take_spare inv $x $y]
-set oai [take_spare oai21 $x $y]
+set inverter $inverter_9
 set d9_n [new_net eco_id_bit9_n]
 set d9_new [new_net eco_id_bit9]
 hook $inverter A $d9
@@ -360,11 +401,28 @@ puts $report "ID: bit 8 behind [$nand getName], bit 9 behind [$oai getName], add
 
 # ---------------------------------------------------------------- routing
 # Cells stay where they are. Only the nets whose pins changed are routed
-# again, and the spares' tie nets keep their remaining pins.
+# again, on M2 to M5 so that M6 and M7 keep the trunk and the straps, and the
+# spares' tie nets keep their remaining pins. A touched net that had wires on
+# M6 or above is reported, because those wires go.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set_routing_layers -signal M2-M5
 global_route -start_incremental
 dict for {name net} $touched_nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set high {}
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in {M6 M7} && $layer ni $high} { lappend high $layer }
+    }
+    if {[llength $high]} { utl::warn FLW 949 "$name loses its wires on $high" }
+    odb::dbWire_destroy $wire
+  }
   puts $report "rerouted $name"
 }
 global_route -end_incremental
