@@ -76,3 +76,7 @@ DESIGN_JSON   ?= design.json
 signoff-1-3: metal-eco
 	signoff run signoff/nenagh_csc_1_3.toml -j $(THREADS) --record
 	$(MAKE) own-checks FINAL_ODB=$(FINAL_ODB_1_3) DESIGN_JSON=design_1_3.json
+
+.PHONY: handoff-1-3
+handoff-1-3:
+	$(MAKE) handoff ODB=$(FINAL_ODB_1_3) HANDOFF=build/handoff_1_3

@@ -10,8 +10,10 @@ FLOW_CONFIG  := $(FLOW_PROJECT)/flow/config.mk
 # The platform overwrites DONT_USE_CELLS in its own config.mk, so the list is
 # given on the command line. DFFHQx4 has no scan twin. Synthesis also leaves
 # SLVT out, because ABC would take it wherever it is faster and SLVT is held
-# to 28% of cells; repair brings it in where a path needs it.
-FLOW_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# to 28% of cells; repair brings it in where a path needs it. Repair may size
+# the rising-edge scan flops (SDFH), which would otherwise stay at x1 and get
+# a buffer on every long output net; SDFL is kept out.
+FLOW_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
 FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
 FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
