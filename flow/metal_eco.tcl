@@ -399,33 +399,111 @@ hook $oai Y $d9_new
 hook $bit9 D $d9_new
 puts $report "ID: bit 8 behind [$nand getName], bit 9 behind [$oai getName], address from [$haddr2 getName]"
 
+# M6 and M7, where a net's wire has shapes on them.
+proc high_layers {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set high {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[[$decoder getTechVia] getTopLayer] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[[$decoder getVia] getTopLayer] getName]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+    } else {
+      continue
+    }
+    if {$layer in {M6 M7} && $layer ni $high} { lappend high $layer }
+  }
+  return $high
+}
+
 # ---------------------------------------------------------------- routing
 # Cells stay where they are. Only the nets whose pins changed are routed
-# again, on M2 to M5 so that M6 and M7 keep the trunk and the straps, and the
-# spares' tie nets keep their remaining pins. A touched net that had wires on
-# M6 or above is reported, because those wires go.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set_routing_layers -signal M2-M5
-global_route -start_incremental
+# again, and the spares' tie nets keep their remaining pins. A touched net
+# that had wires on M6 or above is reported, because those wires go.
 dict for {name net} $touched_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set high {}
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        set layer [[$via getTopLayer] getName]
-      } else {
-        set layer [[$shape getTechLayer] getName]
-      }
-      if {$layer in {M6 M7} && $layer ni $high} { lappend high $layer }
-    }
+    set high [high_layers $net]
     if {[llength $high]} { utl::warn FLW 949 "$name loses its wires on $high" }
     odb::dbWire_destroy $wire
   }
   puts $report "rerouted $name"
 }
-global_route -end_incremental
+
+# A clock net with wires on M6 or M7 (the trunk and the upper tree levels)
+# loses its guides, so that the detailed router leaves it exactly as it is.
+# Holding every net with wires there left spacing faults at the spares' pins
+# that the router could not clear. Other nets keep their guides, so that the
+# router may move them to clear the new wires. A
+# touched net is guided over its pins' bounding box on M2 to M5, one gcell
+# wider on each side, with M1 guides at its pins. The global router is not
+# run, because its incremental mode keeps old guides on M6 for nets that
+# only gain a pin.
+set tech [ord::get_db_tech]
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+
+proc gcell_box {box} {
+  set x_lines $::grid_x
+  set y_lines $::grid_y
+  set x0 [lindex $x_lines 0]
+  set y0 [lindex $y_lines 0]
+  foreach x $x_lines { if {$x <= [$box xMin]} { set x0 $x } }
+  foreach y $y_lines { if {$y <= [$box yMin]} { set y0 $y } }
+  set x1 [lindex $x_lines end]
+  set y1 [lindex $y_lines end]
+  foreach x [lreverse $x_lines] { if {$x > [$box xMax]} { set x1 $x } }
+  foreach y [lreverse $y_lines] { if {$y > [$box yMax]} { set y1 $y } }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+proc widen {corners} {
+  lassign $corners x0 y0 x1 y1
+  set i [lsearch -exact $::grid_x $x0]
+  set j [lsearch -exact $::grid_x $x1]
+  set k [lsearch -exact $::grid_y $y0]
+  set l [lsearch -exact $::grid_y $y1]
+  return [list [lindex $::grid_x [expr {max($i - 1, 0)}]] [lindex $::grid_y [expr {max($k - 1, 0)}]] \
+               [lindex $::grid_x [expr {min($j + 1, [llength $::grid_x] - 1)}]] \
+               [lindex $::grid_y [expr {min($l + 1, [llength $::grid_y] - 1)}]]]
+}
+
+set routing_layers [lmap name {M2 M3 M4 M5} { $tech findLayer $name }]
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {![dict exists $touched_nets [$net getName]]} {
+    if {[$net getSigType] eq "CLOCK" && [llength [high_layers $net]]} {
+      $net clearGuides
+      incr held
+    }
+    continue
+  }
+  $net clearGuides
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set pin_box [gcell_box [$iterm getBBox]]
+    lappend boxes $pin_box
+    set guide [odb::dbGuide_create $net [$tech findLayer M1] [$tech findLayer M2] [odb::new_Rect {*}$pin_box] 0]
+    $guide setIsConnectedToTerm 1
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+  set area [odb::new_Rect {*}[widen [list $x0 $y0 $x1 $y1]]]
+  foreach layer $routing_layers upper [concat [lrange $routing_layers 1 end] NULL] {
+    odb::dbGuide_create $net $layer $layer $area 0
+    if {$upper ne "NULL"} { odb::dbGuide_create $net $layer $upper $area 0 }
+  }
+}
+utl::info FLW 950 "$held clock nets with wires on M6 or M7 held as they are"
 detailed_route -output_drc $::env(REPORTS_DIR)/${block_name}_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 close $report

@@ -51,10 +51,14 @@ Run  Change                                Stage         WNS     TNS      Hold  
 025  try 7: chains by position, splits     global rt.    +15.0   0        +20.0  0            \-   13,397
 025  try 7, 6_final                        routed        +26.8   0        +11.5  0            0    13,397
 025  try 7, ECO: 162 hold cells out        sign-off      +26.8   0        +11.2  0            0    13,388
-026  release 1.1, d6ef646                 global rt.    +15.3   0        +20.0  0            \-   13,427
-026  release 1.1, 6_final                 routed        +29.1   0        +8.4   0            0    13,427
-026  release 1.1, ECO, SIGNOFF PASS       sign-off      +28.4   0        +8.4   0            0    13,416
-027  SE leaves sized for their pins       global rt.    +10.8   0        +20.0  0            \-   13,402
+026  release 1.1, d6ef646                  global rt.    +15.3   0        +20.0  0            \-   13,427
+026  release 1.1, 6_final                  routed        +29.1   0        +8.4   0            0    13,427
+026  release 1.1, ECO, SIGNOFF PASS        sign-off      +28.4   0        +8.4   0            0    13,416
+027  SE leaves sized for their pins        global rt.    +10.8   0        +20.0  0            \-   13,402
+028  spare cells and SE leaves (a)         global rt.    +15.0   0        +20.0  0            \-   13,469
+028  (a), 6_final                          routed        +28.5   0        +11.9  0            0    13,469
+028  (a), after the ECO stage              routed        \-      \-       \-     \-           \-   13,458
+028  SDFH sizing allowed (b)               global rt.    +15.0   0        +20.0  0            \-   13,451
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

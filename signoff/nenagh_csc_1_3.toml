@@ -8,6 +8,7 @@ patience = 4
 
 # ---------------------------------------------------------------- files
 [vars]
+base    = "build/flow/results/asap7/nenagh_csc/base"
 results = "build/flow/results/asap7/nenagh_csc/rev_1_3"
 stage   = "8_metal"
 
@@ -23,7 +24,7 @@ workload = "test=workload +revision=1.3"
 # ---------------------------------------------------------------- frozen base
 # Revision 1.3 is a metal-only change on release 1.2's routed block.
 [frozen]
-start  = "build/flow/results/asap7/nenagh_csc/base/7_eco.odb"
+start  = "$base/7_eco.odb"
 keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
 layers = ["M6", "M7", "V6"]
 reason = "metal-only change: spare cells and wiring on M1 to M5, with the trunk and supply straps on M6 and M7 held"

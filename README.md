@@ -42,15 +42,11 @@ The figures below are from that run. Against release 1.0:
 | Clock slew at TT | 57.2 ps | 41.6 ps |
 | What the ECO stage changed | 13 port buffers, 31 trunk rules, 49 slew pins, 5 hold, 2 clock leaves | 170 hold cells taken out (10.6 um2), 1 cell resized for 3 slew pins |
 
-Open, each with a row in signoff/pending:
+Open, each with a row in signoff/pending (release 1.1):
 
 - The standard-cell area target of release 1.1, at most 9,650 um2, is
   missed by 20.6 um2 (9,670.6 um2). Three attempts missed it (run 025
-  tries 8 and 10, run 026). It is limited by the buffers that slew repair
-  to 80% of each limit at global route hangs on the scan enable tree's leaf
-  nets and on short two-pin nets. Run 027 sizes the scan enable leaf
-  buffers for their pins at stitching and takes 24.4 um2 off at global
-  route; it is not routed yet, and not in the flow.
+  tries 8 and 10, run 026).
 - The routed block before the ECO stage (6_final) fails sign-off's
   electrical check on three pins of one ingress scan flop's QN net
   (worst place10950/A, 370.3 ps against 320 ps at SS); slack, clocks and
@@ -58,12 +54,60 @@ Open, each with a row in signoff/pending:
   sections 3 and 4).
 
 The breakdown of release 1.0's hold cells by cause is runs/024, and the
-attempts behind each change are runs/025. The hand-off SDC is now written
+attempts behind each change are runs/025. The hand-off SDC is written
 for each mode and corner and agrees with sign-off within 0.00 ps on port
 paths at SS, TT and FF on the run 023, 025 and 026 databases
 (doc/integration.rst, section 11).
 
-The RTL is frozen at commit 15bf009 and was not changed.
+### Releases 1.2 and 1.3, in development
+
+No release run of 1.2 or 1.3 has been made yet. Both are built from one
+checkout: `make signoff` for the 1.2 base, then `make signoff-1-3` for
+revision 1.3 on it, each followed by `--release` and by `make handoff` and
+`make handoff-1-3`.
+
+Release 1.2 adds spare cells to the base (specification 11.7): 45
+clusters of 15 cells (675 cells, 65.6 um2, 1.1% of the logic cells), every
+point of the rows within 20 um of one, each flop a sink of its region's
+gated tree. scripts/spare_check.tcl measures them (`make spare-check`, in
+the own checks). The flow also sizes the scan enable leaf buffers for
+their pins (run 027) and lets repair size the SDFH scan flops (run 028b).
+Development run 028a (spares and leaf sizing, without the scan flop
+sizing, commit 21794e1) was routed through the ECO stage. Its figures, not
+yet from a whole sign-off run:
+
+| Figure | Release 1.1 (run 026) | Run 028a | Source |
+|---|---|---|---|
+| Standard cells without spares, 7_eco | 9,670.6 um2 | 9,644.7 um2 | scripts/cell_area.tcl plus ties |
+| Spare cells and their ties | none | 67.6 um2 | scripts/cell_area.tcl |
+| Hold cells, 7_eco | 5,300 | 5,301 | scripts/cell_area.tcl |
+| Power, sustained workload | 119.49 mW | 119.61 mW | sign-off power alone |
+| 6_final: setup, hold, electrical | +29.1, +8.4 ps, FAIL | +28.5, +11.9 ps, PASS | sign-off timing group |
+| Spare reach | \- | 17.8 um at most | scripts/spare_check.tcl |
+
+Run 028a's power is 0.12 mW above release 1.1's, against a limit of 1.1's
+figure plus the spares' leakage (0.004 mW). The 45 spare flops take
+0.04 mW of it in their own clock power, and the clock tree that serves them
+most of the rest. A tied clock pin would avoid it, but sign-off's
+constrained check (check_setup) fails a register without a clock. Run 028b
+(scan flop sizing) took 18.1 um2 more off at global route and is not
+routed.
+
+Revision 1.3 (specification 8.3 and 13, interface 3.2, 3.3 and 5) holds
+the first slip in SLIP_CAPTURE and reads ID version 0x02. Its RTL differs
+from the base only in rtl/revision_1_3.sv, and the base RTL synthesizes to
+release 1.1's netlist. The bench passes on each revision's RTL and fails
+across them, and the 1.3 mutants are 30 of 30 and 20 of 20. The
+metal-only change (doc/metal_eco.rst, flow/metal_eco.tcl, `make
+metal-eco`) uses 22 spare cells and passes sign-off's equiv check against
+the resynthesized 1.3 RTL on run 028a's base (run 029). Holding M6 and M7
+unchanged is not reached yet: run 029 records five routing attempts.
+
+The design review of the revision and the plan is section 4 of
+doc/design_review.rst (E1 to E11).
+
+The base RTL, frozen at commit 15bf009, changed only by the revision
+package (commits af3fa38 and 66a9894), and its synthesis is unchanged.
 
 ## Targets and measured figures
 
@@ -139,7 +183,7 @@ when they are missing.
 |---|---|
 | `make test` | lock, design and bench checks of the sign-off command (the test command, run by CI) |
 | `make ci` | everything that CI runs (.ci/run, after scripts/ci_setup.sh) |
-| `make model` | rebuilds tests/cases from the reference model and runs its self-test |
+| `make model` | rebuilds tests/cases (base) and tests/cases_1_3 (revision 1.3) from the reference model and runs its self-test |
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, keyed on the content of their inputs |
 | `make cts`, `make route`, `make final`, `make gds`, `make eco` | later flow stages and the scripted ECO, keyed the same way |
 | `make check-floorplan` | floorplan, pin and scan targets on the placed database |
@@ -148,6 +192,9 @@ when they are missing.
 | `make trunk-plan` | writes doc/trunk_plan.rst from the routed database |
 | `make ir-map` | draws doc/images/ir-vdd.png from the last whole sign-off run |
 | `make handoff` | hand-off views into build/handoff, each checked (below) |
+| `make synth-1-3`, `make metal-eco` | revision 1.3's own synthesis (for the equivalence proof) and its metal-only change on the routed base, into the rev_1_3 results |
+| `make signoff-1-3`, `make handoff-1-3` | the whole 1.3 sign-off run (signoff/nenagh_csc_1_3.toml) and own checks, and its hand-off views in build/handoff_1_3 |
+| `make spare-check` | spare cell content, regions and reach on a database |
 
 `make handoff` builds, from the routed database after the ECO stage:
 
