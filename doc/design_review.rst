@@ -424,17 +424,23 @@ severity, what was done and the run that covers it.
      - Rerouting a touched net deletes all of its wire, so a net with M6
        segments changes the M6 and V5 masks.
      - serious
-     - The change routes on M2 to M5 only, warns for every touched net that
-       had wires on M6 or M7 (FLW-0949), and the GDS files are compared
-       layer by layer (scripts/mask_diff.py).
-     - sign-off frozen (M6, M7, V6) on 8_metal, mask_diff in the run record
+     - The touched nets are guided on M2 to M5, the change warns for every
+       touched net that had wires on M6 or M7 (FLW-0949), and the GDS files
+       are compared layer by layer (scripts/mask_diff.py). Holding the nets
+       with M6 or M7 wires as they are left faults that the router could not
+       clear.
+     - run 029 try 6: M7 and V6 held (sign-off frozen), M6 and V5 changed on
+       25 nets; open
    * - E3
      - Spares taken one at a time ended up to 70 um from their loads on
        1 GHz paths, and spares cannot be resized.
      - serious
      - Each patch takes all its cells from the one nearest cluster that
-       has them, and the record gives each spare's distance.
-     - sign-off slack and electrical on 8_metal
+       has them, the record gives each spare's distance, a shared AND2
+       with an inverted input is copied as one NOR2, and the ctl region
+       gets five more clusters.
+     - run 029 try 6: setup -34.8 ps at trace 4 (OAI21 30 um away, four
+       spare stages); electrical passed. The fixes are not yet routed
    * - E4
      - The OAI21 on each capture flag's QN adds load to a scan flop's
        output that also drives SI.
@@ -446,7 +452,7 @@ severity, what was done and the run that covers it.
        may miss hold, which only spare buffers can mend.
      - moderate
      - Judged by sign-off hold at FF and TT in both modes.
-     - sign-off slack on 8_metal
+     - run 029 try 6: hold met in both modes at SS, TT and FF
    * - E6
      - A capture pin could be left on the old signal without an error.
      - moderate
@@ -459,9 +465,10 @@ severity, what was done and the run that covers it.
    * - E7
      - The frozen section left out the clock tree, M1 and V5.
      - moderate
-     - The clock tree is added. M1 and V5 are added where the layer
-       comparison shows them unchanged.
-     - sign-off frozen on 8_metal
+     - The clock tree is added. M1 and V5 change (run 029), so they are
+       not held.
+     - run 029 try 6: base layers, clock tree, pins, pin order, outline,
+       ports, M7 and V6 unchanged
    * - E8
      - Integration views of 1.3 (netlist, Liberty, SDC) and a record of the
        spares used and left were missing.

@@ -53,7 +53,9 @@ it reaches through logic is a capture register of trace k. A buffer that
 serves only such registers moves whole. A two-input gate that serves the
 capture and other registers (in the base netlist, the AND2 that gives trace
 4's capture and slip counter ~rst AND s_4) is copied from spare cells, with
-the new signal on its input, and its capture loads move to the copy.
+the new signal on its input, and its capture loads move to the copy. Where
+the gate's other input comes from an inverter, the copy is one NOR2 of that
+inverter's input and the new signal's complement (NOR2(rst, ns'_4)).
 
 3 Identification register
 =========================
@@ -82,14 +84,15 @@ place.
 Patch                        Cells      Kinds
 ===========================  =========  ===================================
 capture, per trace           2          OAI21x1, INVx1
-copy of a shared AND2        2          NAND2x1, INVx1
+copy of a shared AND2        1          NOR2x1
 identification               4          NAND2x1, INVx1, INVx1, OAI21x1
-total                        22         9 OAI21x1, 11 INVx1, 2 NAND2x1
+total                        21         9 OAI21x1, 10 INVx1, NAND2x1, NOR2x1
 ===========================  =========  ===================================
 
 No spare flop is used, so no clock tree changes. The capture registers of
-the south-middle slip counters lie within about 30 um of five clusters,
-which hold 10 OAI21x1 between them.
+the slip counters lie in the ctl region, whose own clusters (specification
+11.7) sit among its registers. Each patch takes all its cells from the one
+nearest cluster that has them.
 
 5 Clocks, scan and timing
 =========================
@@ -109,10 +112,14 @@ the change is given in the run record.
 6 Masks
 =======
 
-Only wiring changes. The spares' pins are joined on M2 and above through
-V1, and the incremental router is given the whole stack, so M6, M7 and V6
-are held only if it keeps off them. Sign-off's frozen check compares the
-change's database with release 1.2's for the base layers (cells in their
-places), pins, pin order, outline and ports, and for the wires and vias on
-M6, M7 and V6. The masks that changed are found by comparing the two GDS
-files layer by layer, and the run record lists them.
+Only wiring changes. The touched nets are guided over their pins' box on
+M2 to M5 and routed by the detailed router alone, and every other net keeps
+its guides, so that the router may move it to clear the new wires. In the
+development of the change (run 029) the router still took some touched
+nets up to M6 and moved nine clock nets' wires on M6 by a few nm, so M1 to
+M6 and V1 to V5 changed and M7 and V6 were held. Sign-off's frozen check
+compares the change's database with release 1.2's for the base layers
+(cells in their places), the clock tree, pins, pin order, outline and
+ports, and for the wires and vias on M7 and V6. scripts/mask_diff.py
+compares the two GDS files layer by layer, and the run record lists the
+masks that changed.

@@ -753,10 +753,13 @@ TT and FF. The counts by cause are given in runs 024 and 025.
 ----------------
 
 Spare cells let a later change be made in the metal layers alone. They are
-placed after global placement in 45 clusters, on a grid of 8 by 5 over the
+placed after global placement in 50 clusters, on a grid of 8 by 5 over the
 core moved onto the nearest rows, with further clusters where a point of the
-rows would otherwise lie more than 17.5 um from one. Legalization leaves
-every point of the standard-cell rows within 20 um of a spare, which
+rows would otherwise lie more than 17.5 um from one. The ctl region, which
+holds the register map and counters where functional changes land most
+often, gets one more cluster for every 100 of its registers (five), each at
+the centroid of an equal share of them. Legalization leaves every point of
+the standard-cell rows within 20 um of a spare, which
 scripts/spare_check.tcl measures on the routed database. Each region
 (ctl, phm, vit, sym) holds at least one cluster.
 
@@ -779,21 +782,24 @@ DFFHQNx1          1       a register
 TIEHIx1, TIELOx1  1 each  constant sources for the patch
 ================  ======  ===================================
 
-The 675 spare cells (1.1% of the 61,389 logic cells) take 65.6 um2, and
-the cluster's own tie cells a further 2.0 um2. They are counted apart from
+The 750 spare cells (1.2% of the 61,389 logic cells) take 72.9 um2, and
+the clusters' own tie cells a further 2.2 um2. They are counted apart from
 the standard-cell area target. Their inputs are tied low by a tie cell of
 their cluster, their outputs are open, and the gates and ties are
-dont_touch, so that repair neither sizes nor removes them.
+dont_touch, so that repair neither sizes nor removes them. Their supply
+pins are joined when they are placed, because global_connect skips
+dont_touch cells.
 
 A spare flop's clock is a sink of its region's gated tree, joined to the
 gate's clock net at placement and built into the tree with the other sinks.
 A tied clock pin would cost nothing in the tree, but sign-off's constrained
 check runs check_setup, which reports a register clock pin without a clock,
 so that choice cannot be signed off. The clocked flops (D tied low) cost
-about 0.5 fF of leaf load each and about 0.7 uW each of clock power at SS
-from the cell's internal clock power and its pin, about 0.03 mW for all 45.
-They are behind the regional gates, so the gated share does not fall. The
-measured cost is given in the release 1.2 run record.
+about 0.5 fF of leaf load each and about 0.9 uW each of clock power at SS
+from the cell's internal clock power, 0.04 mW for the 45 flops of run 028a
+by sign-off's power check, whose total rose by 0.12 mW with the clock tree
+that serves them. They are behind the regional gates, so the gated share
+does not fall.
 
 12 Targets
 ==========

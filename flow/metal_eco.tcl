@@ -207,12 +207,23 @@ proc serves_some {net registers} {
 }
 
 # A two-input AND, NAND, OR or NOR, or an inverter, rebuilt from spares with
-# one input on a new net. Returns the copy's output net.
-proc copy_gate {inst pin new} {
+# one input on a new net. An AND whose other input comes from an inverter,
+# where the new net's complement exists, becomes one NOR2 of the two
+# complements. Returns the copy's output net.
+proc copy_gate {inst pin new complement} {
   set master [[$inst getMaster] getName]
   lassign [$inst getLocation] x y
   set output [new_net eco_copy_[incr ::copies]]
-  if {[regexp {^INV} $master]} {
+  set other_pin [expr {$pin eq "A" ? "B" : "A"}]
+  set other_driver NULL
+  if {[regexp {^AND2} $master] && $complement ne "NULL"} {
+    set other_driver [driver_of [root_of [[$inst findITerm $other_pin] getNet]]]
+  }
+  if {$other_driver ne "NULL" && [regexp {^INV} [[$other_driver getMaster] getName]]} {
+    set gates [take_spares nor2 $x $y]
+    hook [lindex $gates 0] A [[$other_driver findITerm A] getNet]
+    hook [lindex $gates 0] B $complement
+  } elseif {[regexp {^INV} $master]} {
     set gates [take_spares inv $x $y]
   } elseif {[regexp {^(N?)(AND|OR)2} $master -> inverted kind]} {
     set kinds [expr {$kind eq "AND" ? "nand2" : "nor2"}]
@@ -225,7 +236,7 @@ proc copy_gate {inst pin new} {
     utl::error FLW 947 "[$inst getName] ($master) is shared and has no spare equivalent"
   }
   if {[llength $gates] == 1} {
-    if {[regexp {^INV} $master]} { hook [lindex $gates 0] A $new }
+    if {[regexp {^INV} $master] && $other_driver eq "NULL"} { hook [lindex $gates 0] A $new }
     hook [lindex $gates 0] Y $output
   } else {
     set middle [new_net eco_copy_[incr ::copies]]
@@ -241,7 +252,7 @@ proc copy_gate {inst pin new} {
 # Moves the loads of a signal's tree that serve only the given registers
 # onto a new net. A buffer that serves only them moves whole, and a shared
 # gate in front of such loads is copied from spares.
-proc move_loads {net new registers} {
+proc move_loads {net new registers {complement NULL}} {
   set moved 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -252,9 +263,9 @@ proc move_loads {net new registers} {
       hook $load [[$iterm getMTerm] getName] $new
       incr moved
     } elseif {[is_buffer $load]} {
-      incr moved [move_loads $output $new $registers]
+      incr moved [move_loads $output $new $registers $complement]
     } elseif {$output ne "NULL" && [serves_some $output $registers]} {
-      set copy [copy_gate $load [[$iterm getMTerm] getName] $new]
+      set copy [copy_gate $load [[$iterm getMTerm] getName] $new $complement]
       incr moved [move_loads $output $copy $registers]
     }
   }
@@ -322,7 +333,7 @@ for {set trace 0} {$trace < 8} {incr trace} {
     hook $oai B [output_net $and_gate]
     hook $inverter A $hold_n
     hook $inverter Y $load
-    set moved_and [move_loads [output_net $and_gate] $load $registers]
+    set moved_and [move_loads [output_net $and_gate] $load $registers $hold_n]
   } else {
     set slipped [new_net eco_capture_valid_slip_$trace]
     hook $inverter A $ns
@@ -435,11 +446,10 @@ dict for {name net} $touched_nets {
   puts $report "rerouted $name"
 }
 
-# A clock net with wires on M6 or M7 (the trunk and the upper tree levels)
-# loses its guides, so that the detailed router leaves it exactly as it is.
-# Holding every net with wires there left spacing faults at the spares' pins
-# that the router could not clear. Other nets keep their guides, so that the
-# router may move them to clear the new wires. A
+# Untouched nets keep their guides, so that the router may move them to
+# clear the new wires. Taking the guides off the nets with wires on M6 or M7,
+# or off the clock nets among them, to hold those wires left spacing faults
+# at the new wires that the router could not clear (run 029). A
 # touched net is guided over its pins' bounding box on M2 to M5, one gcell
 # wider on each side, with M1 guides at its pins. The global router is not
 # run, because its incremental mode keeps old guides on M6 for nets that
@@ -475,16 +485,9 @@ proc widen {corners} {
 }
 
 set routing_layers [lmap name {M2 M3 M4 M5} { $tech findLayer $name }]
-set held 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  if {![dict exists $touched_nets [$net getName]]} {
-    if {[$net getSigType] eq "CLOCK" && [llength [high_layers $net]]} {
-      $net clearGuides
-      incr held
-    }
-    continue
-  }
+  if {![dict exists $touched_nets [$net getName]]} continue
   $net clearGuides
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -503,8 +506,8 @@ foreach net [$block getNets] {
     if {$upper ne "NULL"} { odb::dbGuide_create $net $layer $upper $area 0 }
   }
 }
-utl::info FLW 950 "$held clock nets with wires on M6 or M7 held as they are"
-detailed_route -output_drc $::env(REPORTS_DIR)/${block_name}_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/${block_name}_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -drc_report_iter_step 4
 global_connect
 close $report
 

@@ -134,10 +134,32 @@ foreach region {ctl phm vit sym} {
   lappend regions $region
 }
 
+# The ctl region holds the register map and counters, where functional
+# changes land most often, so it gets one more cluster for every 100 of its
+# registers, each at the centroid of an equal share of them taken by x.
+set control_sinks [lsort -integer -index 0 [lsearch -all -inline -index 2 $sinks ctl]]
+set shares [expr {([llength $control_sinks] + 99) / 100}]
+for {set share 0} {$share < $shares} {incr share} {
+  set first [expr {$share * [llength $control_sinks] / $shares}]
+  set last [expr {($share + 1) * [llength $control_sinks] / $shares - 1}]
+  set members [lrange $control_sinks $first $last]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $members {
+    set sum_x [expr {$sum_x + [lindex $sink 0]}]
+    set sum_y [expr {$sum_y + [lindex $sink 1]}]
+  }
+  lappend sites [lindex [nearest $samples [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] 0]
+  lappend regions ctl
+}
+
 # ---------------------------------------------------------------- clusters
 # Every spare input is tied low by the cluster's own tie cell. The gates and
 # ties are dont_touch, so that repair neither sizes nor removes them. The
 # flop is left free, because the tree builder stops at a dont_touch sink.
+# Supply pins are joined here, because global_connect skips dont_touch cells.
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
 set spare_count 0
 set spare_area 0
 set per_region [dict create ctl 0 phm 0 vit 0 sym 0]
@@ -150,6 +172,8 @@ foreach site $sites region $regions {
   set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ${cluster}_tie]
   set tie_net [odb::dbNet_create $block ${cluster}_tie_low]
   [$tie findITerm L] connect $tie_net
+  [$tie findITerm VDD] connect $vdd
+  [$tie findITerm VSS] connect $vss
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
@@ -159,6 +183,8 @@ foreach site $sites region $regions {
     set master [$db findMaster $master_name]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master ${cluster}_${kind}_$index]
+      [$inst findITerm VDD] connect $vdd
+      [$inst findITerm VSS] connect $vss
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[[$iterm getMTerm] getName] eq "CLK"} {

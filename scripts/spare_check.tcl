@@ -56,17 +56,25 @@ if {![dict size $clusters]} { stop clusters "no spare cell in $odb_file" }
 set needed {inv nand2 nor2 aoi21 oai21 xor2 buf dff tiehi tielo tie}
 set short {}
 set unplaced {}
+set unpowered {}
 dict for {cluster cells} $clusters {
   set kinds [lsort -unique [lmap cell $cells { lindex $cell 0 }]]
   foreach kind $needed {
     if {[lsearch -exact $kinds $kind] < 0} { lappend short "$cluster:$kind" }
   }
   foreach cell $cells {
-    if {![[lindex $cell 1] isPlaced]} { lappend unplaced [[lindex $cell 1] getName] }
+    set inst [lindex $cell 1]
+    if {![$inst isPlaced]} { lappend unplaced [$inst getName] }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} { lappend unpowered [$inst getName]/[[$iterm getMTerm] getName] }
+    }
   }
 }
-verdict content [expr {![llength $short] && ![llength $unplaced]}] \
-  "[dict size $clusters] clusters, $spare_count spare cells, [format %.1f $spare_area] um2; missing [llength $short] [lrange $short 0 3], unplaced [llength $unplaced]"
+verdict content [expr {![llength $short] && ![llength $unplaced] && ![llength $unpowered]}] \
+  "[dict size $clusters] clusters, $spare_count spare cells, [format %.1f $spare_area] um2; missing [llength $short] [lrange $short 0 3], unplaced [llength $unplaced], supply pins off their net [llength $unpowered] [lrange $unpowered 0 2]"
 
 # ---------------------------------------------------------------- state
 # An unused spare has every input on its cluster's tie net and no load. A

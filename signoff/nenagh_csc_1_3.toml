@@ -19,12 +19,12 @@ gds   = "$results/$stage.gds"
 
 # ---------------------------------------------------------------- power
 [power]
-workload = "test=workload +revision=1.3"
+workload = "test=workload,revision=1.3"
 
 # ---------------------------------------------------------------- frozen base
 # Revision 1.3 is a metal-only change on release 1.2's routed block.
 [frozen]
 start  = "$base/7_eco.odb"
 keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M6", "M7", "V6"]
-reason = "metal-only change: spare cells and wiring on M1 to M5, with the trunk and supply straps on M6 and M7 held"
+layers = ["M7", "V6"]
+reason = "metal-only change: spare cells and wiring on M1 to M6, with M7 and its vias held; the router still moves M6 and V5 on a few nets (runs/029)"

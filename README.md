@@ -66,13 +66,13 @@ checkout: `make signoff` for the 1.2 base, then `make signoff-1-3` for
 revision 1.3 on it, each followed by `--release` and by `make handoff` and
 `make handoff-1-3`.
 
-Release 1.2 adds spare cells to the base (specification 11.7): 45
-clusters of 15 cells (675 cells, 65.6 um2, 1.1% of the logic cells), every
-point of the rows within 20 um of one, each flop a sink of its region's
-gated tree. scripts/spare_check.tcl measures them (`make spare-check`, in
+Release 1.2 adds spare cells to the base (specification 11.7): 50
+clusters of 15 cells (750 cells, 72.9 um2, 1.2% of the logic cells), five
+of them among the ctl region's registers, every point of the rows within
+20 um of one, each flop a sink of its region's gated tree. scripts/spare_check.tcl measures them (`make spare-check`, in
 the own checks). The flow also sizes the scan enable leaf buffers for
 their pins (run 027) and lets repair size the SDFH scan flops (run 028b).
-Development run 028a (spares and leaf sizing, without the scan flop
+Development run 028a (45 clusters and leaf sizing, without the scan flop
 sizing, commit 21794e1) was routed through the ECO stage. Its figures, not
 yet from a whole sign-off run:
 
@@ -91,7 +91,11 @@ figure plus the spares' leakage (0.004 mW). The 45 spare flops take
 most of the rest. A tied clock pin would avoid it, but sign-off's
 constrained check (check_setup) fails a register without a clock. Run 028b
 (scan flop sizing) took 18.1 um2 more off at global route and is not
-routed.
+routed. Run 028a's spare gates had no supply connection (global_connect
+skips dont_touch cells), which sign-off's grid check found in run 029; the
+flow now joins them when it places them, and the spare check fails such a
+cell. The flow as committed (50 clusters, joined supplies, scan flop
+sizing) has been run to global route only.
 
 Revision 1.3 (specification 8.3 and 13, interface 3.2, 3.3 and 5) holds
 the first slip in SLIP_CAPTURE and reads ID version 0x02. Its RTL differs
@@ -99,9 +103,15 @@ from the base only in rtl/revision_1_3.sv, and the base RTL synthesizes to
 release 1.1's netlist. The bench passes on each revision's RTL and fails
 across them, and the 1.3 mutants are 30 of 30 and 20 of 20. The
 metal-only change (doc/metal_eco.rst, flow/metal_eco.tcl, `make
-metal-eco`) uses 22 spare cells and passes sign-off's equiv check against
-the resynthesized 1.3 RTL on run 028a's base (run 029). Holding M6 and M7
-unchanged is not reached yet: run 029 records five routing attempts.
+metal-eco`) on run 028a's base (run 029) used 22 spare cells, routed with
+no router fault, passed sign-off's equiv check against the resynthesized
+1.3 RTL, and kept the base layers, clock tree, pins, outline, M7 and V6.
+Open from run 029: M6 and V5 changed on 25 nets (16 touched nets taken up
+to M6 by the router, nine clock nets nudged), so only M7 and V6 are held;
+setup missed by 34.8 ps at trace 4's capture (an OAI21 30 um away and four
+spare stages), which the NOR2 copy and the ctl clusters address but which
+is not yet routed again; drc, lvs and the function group were not run on
+it.
 
 The design review of the revision and the plan is section 4 of
 doc/design_review.rst (E1 to E11).
