@@ -34,7 +34,10 @@ step "sign-off lock, design, bench, coverage, mutants" \
   signoff run signoff/nenagh_csc.toml -j "$threads" \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+step "revision 1.3 design and bench" \
+  signoff run signoff/nenagh_csc_1_3.toml -j "$threads" --only design,bench --out build/signoff/ci_bench_1_3
 step "four-state reset check" scripts/xcheck.sh
+step "four-state reset check, revision 1.3" env DESIGN_JSON=design_1_3.json scripts/xcheck.sh
 
 # ---------------------------------------------------------------- flow to global placement
 step "flow through global placement" make place THREADS="$threads"
