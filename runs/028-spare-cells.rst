@@ -70,3 +70,32 @@ needed 6 buffers instead of 142, for 18.1 um2 less at global route. Hold
 cells at that stage rose by 38. Run 028b is not routed, so its figures after
 the ECO stage are not known. The dont-use change went into the flow
 (commit a7cdc1f).
+
+3 The committed flow at global route
+====================================
+
+Run 028c is the flow of commit 1367632 (50 clusters with their supply pins
+joined, leaf sizing, SDFH sizing) at 8 threads from the same floorplan,
+judged at global route. Local CI of that commit's successor (a clean clone,
+empty HOME, 4 threads) passed its 9 steps.
+
+::
+
+  PASS  content          50 clusters, 750 spare cells, 72.9 um2; missing 0 , unplaced 0, supply pins off their net 0
+  PASS  reach            farthest point of 71013 from a cluster: 17.5 um at (1.1, 77.4), limit 20 um
+
+==========================================  ============
+Figure                                      Run 028c
+==========================================  ============
+slew violations, repair at global route     86
+setup buffers at global route               12
+hold cells at global route                  5,479
+standard cells (CORE), global route         9,603.9 um2
+spare cells and their ties                  75.1 um2
+setup WNS, end of repair at global route    +15.1 ps
+==========================================  ============
+
+Run 028a lost 11.7 um2 from global route to 7_eco. If run 028c moves the
+same, its standard cells without spares come to about 9,632 um2 with the
+tie cells, under the 9,650 um2 target; that is an estimate until it is
+routed and signed off.

@@ -59,6 +59,7 @@ Run  Change                                Stage         WNS     TNS      Hold  
 028  (a), 6_final                          routed        +28.5   0        +11.9  0            0    13,469
 028  (a), after the ECO stage              routed        \-      \-       \-     \-           \-   13,458
 028  SDFH sizing allowed (b)               global rt.    +15.0   0        +20.0  0            \-   13,451
+028  committed flow, 1367632 (c)           global rt.    +15.1   0        +20.0  0            \-   13,465
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

@@ -95,7 +95,9 @@ routed. Run 028a's spare gates had no supply connection (global_connect
 skips dont_touch cells), which sign-off's grid check found in run 029; the
 flow now joins them when it places them, and the spare check fails such a
 cell. The flow as committed (50 clusters, joined supplies, scan flop
-sizing) has been run to global route only.
+sizing) has been run to global route only (run 028c: 9,603.9 um2 of
+standard cells there, against 9,616.3 um2 in run 028a, and 5,479 hold
+cells).
 
 Revision 1.3 (specification 8.3 and 13, interface 3.2, 3.3 and 5) holds
 the first slip in SLIP_CAPTURE and reads ID version 0x02. Its RTL differs
