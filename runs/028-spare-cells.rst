@@ -46,7 +46,7 @@ standard cells (CORE), 7_eco                9,630.5 um2   9,604.6 um2   not rout
 hold cells, 7_eco                           5,300         5,301         not routed
 spare cells and their ties                  none          67.6 um2      67.6 um2
 6_final setup, hold (sign-off, SS and FF)   +29.1, +8.4   +28.5, +11.9  not routed
-6_final electrical                          FAIL (3 pins) PASS          not routed
+6_final electrical                          FAIL, 3 pins  PASS          not routed
 ==========================================  ============  ============  ============
 
 2 Reading
