@@ -95,7 +95,32 @@ spare cells and their ties                  75.1 um2
 setup WNS, end of repair at global route    +15.1 ps
 ==========================================  ============
 
-Run 028a lost 11.7 um2 from global route to 7_eco. If run 028c moves the
-same, its standard cells without spares come to about 9,632 um2 with the
-tie cells, under the 9,650 um2 target; that is an estimate until it is
-routed and signed off.
+Run 028c was then routed and taken through the ECO stage (190 hold cells
+out, 11.8 um2). Sign-off's timing group passes on its 6_final, and its
+placement, grid and power checks pass on 7_eco; the whole sign-off run was
+not made.
+
+::
+
+  PASS  slack        36 of 36 items passed, 189 s      (6_final)
+  PASS  electrical   13 of 13 items passed, 188 s      (6_final)
+  PASS  grid         7 of 7 items passed, 99 s         (7_eco)
+  figures: cell_area_um2=9707.3 power_mw=119.67         (7_eco)
+
+=============================================  ============  ============
+Figure                                         Run 028a      Run 028c
+=============================================  ============  ============
+6_final setup, hold (sign-off, SS and FF)      +28.5, +11.9  +28.2, +10.3
+standard cells without spares, 7_eco           9,644.7 um2   9,632.2 um2
+hold cells, 7_eco                              5,301         5,289
+power (sign-off, sustained workload)           119.61 mW     119.67 mW
+clock power                                    4.10 mW       4.18 mW
+sequential power                               9.43 mW       9.52 mW
+combinational power                            9.25 mW       9.15 mW
+=============================================  ============  ============
+
+The standard cells without spares (sign-off's cell_area_um2 less the 75.1
+um2 of spares and their ties) meet the 9,650 um2 target by 17.8 um2 in this
+run. Power is 0.18 mW over release 1.1's 119.49 mW, against a limit of that
+figure plus the spares' leakage: the sized scan flops took 0.1 mW more in
+the flops and the clock tree than the buffers they saved.

@@ -95,9 +95,14 @@ routed. Run 028a's spare gates had no supply connection (global_connect
 skips dont_touch cells), which sign-off's grid check found in run 029; the
 flow now joins them when it places them, and the spare check fails such a
 cell. The flow as committed (50 clusters, joined supplies, scan flop
-sizing) has been run to global route only (run 028c: 9,603.9 um2 of
-standard cells there, against 9,616.3 um2 in run 028a, and 5,479 hold
-cells).
+sizing) was routed and taken through the ECO stage in run 028c, without a
+whole sign-off run: sign-off's timing group passes on its 6_final (setup
++28.2 ps, hold +10.3 ps, electrical clean), and its placement, grid and
+power checks pass on 7_eco. Its standard cells without spares are
+9,632.2 um2 (target 9,650 um2, met in that run) with 5,289 hold cells, and
+its power is 119.67 mW, 0.18 mW over release 1.1's figure against a limit
+of that figure plus the spares' leakage, so the power target is missed
+there.
 
 Revision 1.3 (specification 8.3 and 13, interface 3.2, 3.3 and 5) holds
 the first slip in SLIP_CAPTURE and reads ID version 0x02. Its RTL differs
