@@ -429,8 +429,8 @@ severity, what was done and the run that covers it.
        are compared layer by layer (scripts/mask_diff.py). Holding the nets
        with M6 or M7 wires as they are left faults that the router could not
        clear.
-     - run 029 try 6: M7 and V6 held (sign-off frozen), M6 and V5 changed on
-       25 nets; open
+     - run 029 try 6: M7 and V6 held, M6 and V5 changed on 25 nets; on
+       run 028c's base one clock root net also moved on M7 and V6; open
    * - E3
      - Spares taken one at a time ended up to 70 um from their loads on
        1 GHz paths, and spares cannot be resized.
@@ -440,7 +440,8 @@ severity, what was done and the run that covers it.
        with an inverted input is copied as one NOR2, and the ctl region
        gets five more clusters.
      - run 029 try 6: setup -34.8 ps at trace 4 (OAI21 30 um away, four
-       spare stages); electrical passed. The fixes are not yet routed
+       spare stages); on run 028c's base with the fixes, spares within
+       20 um, setup -32.5 ps on the CLEAR path through the OAI21; open
    * - E4
      - The OAI21 on each capture flag's QN adds load to a scan flop's
        output that also drives SI.

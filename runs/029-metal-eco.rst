@@ -154,3 +154,34 @@ equiv against the 1.3 RTL                  PASS
 masks changed                              M1 to M6, V1 to V5
 M7, V6, base layers, clock tree, pins      unchanged
 =========================================  ===================================
+
+4 The change on run 028c's base
+===============================
+
+The change of commit 1367632 and later (NOR2 copy, one cluster per patch)
+was run on run 028c's base, whose flow has the five ctl clusters. It used
+21 spare cells: 17 within 6.6 um of the registers they serve, four at 17 to
+20 um. The router ended with no fault. Sign-off's logic and timing groups
+on it:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 143 s
+  FAIL  frozen       6 of 8 items passed, 112 s
+        fail layer/M7: 1 changes: clknet_0_clock_bus_root_out (wire CTS_NDR_4 new at 79.76 7.76)
+        fail layer/V6: 1 changes: clknet_0_clock_bus_root_out (VIA67 gone from 79.76 11.344)
+  FAIL  slack        35 of 36 items passed, 209 s
+        fail setup/func/SS: -0.032511 ns (at least 0), u_bridge_c/u_sync_request/q$_DFF_P_/QN to u_slip_counters/slip_capture[139]$_SDFFE_PP0P_/D; 94 of 14567 endpoints miss, by 1.492 ns in all
+
+scripts/mask_diff.py gives M1 to M7 and V1 to V6 changed. This time the
+router moved one clock root net on M7 and V6 as well, so the held layers of
+try 6 are not held in general.
+
+The setup miss is on the CLEAR path, not on distance. CLEAR of trace k is
+decoded from the register access that the core side takes from its request
+synchronizer, and reaches the OAI21's A2 at 0.93 ns at SS; the OAI21 and
+the inverter add about 0.15 ns before the capture's own AND2 and AO32
+(trace 7, worst slack -32.5 ps, 94 endpoints over traces 0 to 7). The
+spares are close, so moving them does not mend it. A patch that keeps
+CLEAR off the new stages, or a base with more slack on that path, is the
+next step; neither was tried in this run.

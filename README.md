@@ -113,12 +113,12 @@ metal-only change (doc/metal_eco.rst, flow/metal_eco.tcl, `make
 metal-eco`) on run 028a's base (run 029) used 22 spare cells, routed with
 no router fault, passed sign-off's equiv check against the resynthesized
 1.3 RTL, and kept the base layers, clock tree, pins, outline, M7 and V6.
-Open from run 029: M6 and V5 changed on 25 nets (16 touched nets taken up
-to M6 by the router, nine clock nets nudged), so only M7 and V6 are held;
-setup missed by 34.8 ps at trace 4's capture (an OAI21 30 um away and four
-spare stages), which the NOR2 copy and the ctl clusters address but which
-is not yet routed again; drc, lvs and the function group were not run on
-it.
+Open from run 029: the router moves M6 and V5 on some nets, and on run
+028c's base also one clock root net on M7 and V6, so the layers above M5
+are not held; setup misses by 32.5 ps at SS (94 capture endpoints), on
+the CLEAR path from the register access through the new OAI21 and
+inverter, with the spares now within 20 um; drc, lvs and the function
+group were not run on it.
 
 The design review of the revision and the plan is section 4 of
 doc/design_review.rst (E1 to E11).
