@@ -112,3 +112,30 @@ metal-eco: eco synth-1-3
 	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=8_metal do-klayout_tech do-klayout run && \
 	  mkdir -p $(FLOW_KEYS) && echo $(FLOW_METAL_ECO_KEY) > $(FLOW_KEYS)/metal_eco; \
 	fi
+
+# ---------------------------------------------------------------- power recovery
+# Opt-in, outside the release chain: scan flops with slack move from LVT to
+# RVT on the routed base (flow/power_recovery.tcl), in the pwr variant, which
+# then holds 7_pwr.odb, .def, .spef, .gds and the base's netlist. A release
+# that took it would change the base's DEF and with it the metal-only
+# change's base check (flow/base_1_2.md5).
+FLOW_RESULTS_PWR := $(FLOW_WORK)/results/asap7/nenagh_csc/pwr
+FLOW_POWER_KEY   := $(call flow_key,$(FLOW_ECO_KEY),flow/power_recovery.tcl flow/power_query.tcl)
+
+.PHONY: power-eco signoff-power
+
+power-eco: eco
+	@if [ "$$(cat $(FLOW_KEYS)/power_eco 2>/dev/null)" = "$(FLOW_POWER_KEY)" ] && [ -f $(FLOW_RESULTS_PWR)/7_pwr.gds ]; then \
+	  echo "power-eco: up to date ($(FLOW_POWER_KEY))"; \
+	else \
+	  rm -f $(FLOW_KEYS)/power_eco && \
+	  $(FLOW_ORFS) FLOW_VARIANT=pwr DONT_USE_CELLS='$(FLOW_DONT_USE)' BASE_RESULTS=$(FLOW_RESULTS) \
+	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/power_recovery.tcl RUN_LOG_NAME_STEM=7_pwr do-klayout_tech do-klayout run && \
+	  mkdir -p $(FLOW_KEYS) && echo $(FLOW_POWER_KEY) > $(FLOW_KEYS)/power_eco; \
+	fi
+
+# The whole sign-off run of the base configuration on 7_pwr, in a folder of
+# its own and without --record, then the own checks on it.
+signoff-power: power-eco
+	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D results=$(FLOW_RESULTS_PWR) -D stage=7_pwr --out build/signoff/power
+	$(MAKE) own-checks FINAL_ODB=$(FLOW_RESULTS_PWR)/7_pwr.odb
