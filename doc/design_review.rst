@@ -422,7 +422,8 @@ severity, what was done and the run that covers it.
        release 1.2's MD5 sum (scripts/base_check.sh, flow/base_1_2.md5)
        and stops otherwise.
      - release 1.2 signed off (runs/030); planted fault base_def_changed
-       in the faults check; the 1.3 release run (open)
+       in the faults check; release run 032: BASE CHECK PASS on the
+       rebuilt base, whose 7_eco.def has release 1.2's sum
    * - E2
      - Rerouting a touched net deletes all of its wire, so a net with M6
        segments changes the M6 and V5 masks.
@@ -485,7 +486,8 @@ severity, what was done and the run that covers it.
      - make handoff runs on the 1.3 block, and the run record lists the
        spares used, the spares left per cluster and the slack before and
        after.
-     - release 1.3 run record (open)
+     - release 1.3 run record (runs/032: spares used and left by
+       cluster, rerouted nets, masks changed, make handoff-1-3 passed)
    * - E9
      - The full ID value was not given, and the reset behaviour of the
        captures was not stated.

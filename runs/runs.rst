@@ -64,6 +64,9 @@ Run  Change                                Stage         WNS     TNS      Hold  
 030  release 1.2, 67b6c73, SIGNOFF PASS    sign-off      +28.1   0        +10.3  0            0    13,453
 031  1.3 metal change, try 1: one OAI21    sign-off      -6.5    -47      +10.3  0            0    13,453
 031  try 3: two e' gates, M6 and M7 held   sign-off      +28.1   0        +10.3  0            0    13,453
+032  release 1.2 base again, f99f68c       sign-off      +28.1   0        +10.3  0            0    13,453
+032  release 1.3, f99f68c, SIGNOFF PASS    sign-off      +28.1   0        +10.3  0            0    13,453
+033  6,233 scan flops to RVT (power)       sign-off      +25.3   0        +15.9  0            0    13,453
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

@@ -60,10 +60,17 @@ ECO stage (6_final) passes sign-off's timing group with no slew fault
 Open, with a row in signoff/pending:
 
 - The power target of release 1.2, at most release 1.1's 119.49 mW plus
-  the spares' leakage (0.005 mW), is missed by 0.18 mW (119.67 mW). The
-  800 spare cells take 0.049 mW (mostly the spare flops' clock pins on the
-  region trees) and the 250 scan flops that repair now sizes about 0.1 mW
-  (runs/030, section 4).
+  the spares' leakage (0.005 mW), is missed by 0.18 mW (119.67 mW, runs
+  030 and 032; release 1.3 reads 119.675 mW). The 800 spare cells take
+  0.049 mW (mostly the spare flops' clock pins on the region trees) and
+  the 250 scan flops that repair now sizes about 0.1 mW (runs/030, section
+  4). A first attempt at it, development run 033, moves 6,233 scan flops
+  with slack from LVT to RVT on the routed base (flow/power_recovery.tcl,
+  `make power-eco`, which no release target calls): the same wires, only
+  the threshold layers change, and sign-off reads 118.94 mW, setup
+  +25.3 ps and hold +15.9 ps on it (a whole sign-off run on it, SIGNOFF PASS with 30 passed). Since it changes base
+  layers, it needs a new release of both 1.2 and 1.3 on the new base,
+  which has not been run.
 
 The breakdown of release 1.0's hold cells by cause is runs/024, and the
 attempts behind each change are runs/025. The hand-off SDC is written
@@ -71,39 +78,31 @@ for each mode and corner and agrees with sign-off within 0.00 ps on port
 paths at SS, TT and FF on the run 023, 025, 026 and 030 databases
 (doc/integration.rst, section 11).
 
-### Revision 1.3, in development
+### Release 1.3
 
-Revision 1.3 (specification 8.3 and 13, interface 3.2, 3.3 and 5) holds
-the first slip in SLIP_CAPTURE and reads ID version 0x02. Its RTL differs
-from the base only in rtl/revision_1_3.sv, and the base RTL synthesizes to
-release 1.1's netlist. The bench passes on each revision's RTL and fails
-across them, and the 1.3 mutants are 30 of 30 and 20 of 20. It is built as
-a metal-only change (doc/metal_eco.rst, flow/metal_eco.tcl, `make
-metal-eco`) on the routed block of release 1.2, with `make signoff-1-3`
-(signoff/nenagh_csc_1_3.toml) and `make handoff-1-3` after it. No
-release run of 1.3 has been made yet.
+Release 1.3 is signed off at commit f99f68c (run 032). It holds the first
+slip in SLIP_CAPTURE and reads ID version 0x02 (specification 8.3 and 13,
+interface 3.2, 3.3 and 5); its RTL differs from the base only in
+rtl/revision_1_3.sv, the bench passes on each revision's RTL and fails
+across them, and the 1.3 mutants are 30 of 30 and 20 of 20. It is a
+metal-only change (doc/metal_eco.rst, flow/metal_eco.tcl, `make
+metal-eco`) on release 1.2's routed block.
 
-The first patch (run 029) missed setup by 32.5 ps at SS on the CLEAR path
-through its new OAI21 and inverter, and the router moved clock nets on M6
-and M7. Run 031 (development, on run 028c's folders, whose routed block is
-release 1.2's byte for byte) keeps CLEAR to one new gate, splits the new
-load enable of each trace over two gates, holds every net with wires on M6
-or M7 as FIXED wiring while the router runs, and keeps the router to M2 to
-M5 (doc/metal_eco.rst). Its third try uses 42 spare cells, and only the
-masks of M1 to M5 and V1 to V4 change. The committed chain, run with
-`make signoff-1-3` in the release 1.2 clone at commit 872008d (its base
-stages up to date, its 8_metal.def the same as try 3's), ended in SIGNOFF
-PASS (29 passed), the run with the release bars in SIGNOFF PASS (30
-passed), every own check passed on 8_metal, and `make handoff-1-3`
-passed, with release 1.2's LEF. Against release 1.2: setup +28.1 ps and
-hold +10.3 ps (the same), power 119.675 mW (+0.002 mW), the worst CLEAR
-path +33.6 ps; sign-off's frozen check holds the base layers, clock tree,
-pins, outline, ports, V5, M6, V6 and M7, equiv proves the patched netlist
-equal to the resynthesized 1.3 RTL, and bench, gatesim and mutants pass on
-the 1.3 RTL (runs/031). runs/signoff.csv holds the 1.3 figures of that
-run. This is not yet release 1.3: its release run, from a fresh clone with
-an empty build folder started first in a session, rebuilding the 1.2 base
-and checking it against run 030's 7_eco.def before the change, is open.
+Run 032, from a fresh clone of f99f68c with an empty build folder and an
+empty home folder at 8 threads, first in its session, ran the base flow
+(`make signoff`: SIGNOFF PASS, 29 passed; its 7_eco.def has release 1.2's
+MD5 sum 8d691a7e72d083fd389abb9078ffbf94), the base's release bars
+(SIGNOFF PASS, 30 passed) and `make handoff` (passed, release 1.2's LEF),
+then `make signoff-1-3` (the base check, the change, the whole 1.3
+sign-off run: SIGNOFF PASS, 29 passed), the 1.3 release bars (SIGNOFF PASS, 30 passed) and
+`make handoff-1-3` (passed, the same LEF). Every own check passed on both databases. The
+change uses 42 spare cells and reroutes 98 nets; sign-off's frozen check
+reads 0 changes on the base layers, clock tree, pins, pin order, outline,
+ports, V5, M6, V6 and M7, and only the masks of M1 to M5 and V1 to V4
+change (scripts/mask_diff.py). Against release 1.2 setup (+28.1 ps) and
+hold (+10.3 ps, FF) are the same, power is 119.675 mW (+0.002 mW), and the
+worst CLEAR path reads +33.6 ps (run 031, section 5, the same change).
+The development of the change is runs/029 and runs/031;
 doc/integration.rst, section 12, gives the integration notes.
 
 The design review of the revision and the plan is section 4 of
@@ -118,31 +117,33 @@ Targets are the specification's, at SS (0.63 V, 100 C) with 5% OCV unless
 stated, and the hold-cell and area targets are those of releases 1.1 and
 1.2. Each figure is what the named check read on the routed block after the
 ECO stage: release 1.0 from run 023 (commit 205566e), release 1.1 from run
-026 (commit d6ef646), release 1.2 from run 030 (commit 67b6c73).
+026 (commit d6ef646), release 1.2 from run 030 (commit 67b6c73), and release
+1.3 on its metal-only change (8_metal) from run 032 (commit f99f68c), whose
+rebuilt 1.2 base gave run 030's figures.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Source |
-|---|---|---|---|---|---|
-| Throughput | 32 symbols per cycle | 32 | 32 | 32 | sign-off bench |
-| Latency, constant | at most 136 cycles | 114 in every run | 114 in every run | 114 in every run | sign-off bench |
-| Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 | 61,389 | 61,389 | sign-off size |
-| Hold cells | at most 5,500 | 10,951 | 5,300 | 5,289 | scripts/cell_area.tcl |
-| Standard-cell area, spares apart | at most 9,650 um2 | 10,034.7 um2 | 9,670.6 um2, missed | 9,632.2 um2 (9,707.3 with spares) | sign-off placement, scripts/cell_area.tcl |
-| Utilization, routed | - | 58.2% | 56.7% | 56.8% | sign-off placement |
-| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +28.4 ps (func, SS) | +28.1 ps (func, SS) | sign-off slack |
-| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +8.4 ps (FF) | +10.3 ps (FF) | sign-off slack |
-| core_clk insertion | at most 350 ps | 317.4 ps | 296.7 ps | 311.7 ps | clock_report |
-| core_clk skew | at most 80 ps | 68.5 ps | 58.1 ps | 76.2 ps | clock_report |
-| Four regional gates at the trunk taps | ctl, phm, vit, sym | as built | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | clock_report |
-| Flops behind a regional gate | at least 90% | 99.6% | 99.6% | 99.6% | clock_report |
-| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +158.2 ps (phm, SS) | +175.0 ps (phm, SS) | clock_report |
-| SLVT cells | at most 28% | 0.3% | 0.6% | 0.6% | vt_share |
-| Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | 1.10% and 1.08% | 1.33% and 1.08% | sign-off ir |
-| Slew, Liberty and SDC limits | met | met | met (280 ps of 320 at most) | met (268 ps of 320 at most) | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 57.2 ps | 41.6 ps | 56.5 ps | sign-off clocks |
-| Port registers from their pin's edge | within 20 um | 6.2 um at most | 7.6 um at most | 7.0 um at most | port_distance |
-| Spare cells within reach of every row point | 20 um | - | - | 17.5 um | spare_check |
-| Power, sustained workload, SS | must not rise; 1.2: at most 119.49 mW plus spare leakage | 121.1 mW | 119.5 mW | 119.67 mW, missed | sign-off power |
-| DRC, LVS, routing | clean | clean | clean | clean | sign-off drc, lvs, routing |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Source |
+|---|---|---|---|---|---|---|
+| Throughput | 32 symbols per cycle | 32 | 32 | 32 | 32 | sign-off bench |
+| Latency, constant | at most 136 cycles | 114 in every run | 114 in every run | 114 in every run | 114 in every run | sign-off bench |
+| Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 | 61,389 | 61,389 | 61,644 (42 spares in use) | sign-off size |
+| Hold cells | at most 5,500 | 10,951 | 5,300 | 5,289 | 5,289 | scripts/cell_area.tcl |
+| Standard-cell area, spares apart | at most 9,650 um2 | 10,034.7 um2 | 9,670.6 um2, missed | 9,632.2 um2 (9,707.3 with spares) | 9,632.2 um2 (9,707.3 with spares) | sign-off placement, scripts/cell_area.tcl |
+| Utilization, routed | - | 58.2% | 56.7% | 56.8% | 56.8% | sign-off placement |
+| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +28.4 ps (func, SS) | +28.1 ps (func, SS) | +28.1 ps (func, SS) | sign-off slack |
+| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +8.4 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | sign-off slack |
+| core_clk insertion | at most 350 ps | 317.4 ps | 296.7 ps | 311.7 ps | 311.7 ps | clock_report |
+| core_clk skew | at most 80 ps | 68.5 ps | 58.1 ps | 76.2 ps | 76.2 ps | clock_report |
+| Four regional gates at the trunk taps | ctl, phm, vit, sym | as built | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | clock_report |
+| Flops behind a regional gate | at least 90% | 99.6% | 99.6% | 99.6% | 99.6% | clock_report |
+| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +158.2 ps (phm, SS) | +175.0 ps (phm, SS) | +175.0 ps (phm, SS) | clock_report |
+| SLVT cells | at most 28% | 0.3% | 0.6% | 0.6% | 0.6% | vt_share |
+| Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | 1.10% and 1.08% | 1.33% and 1.08% | 1.33% and 1.08% | sign-off ir |
+| Slew, Liberty and SDC limits | met | met | met (280 ps of 320 at most) | met (268 ps of 320 at most) | met (268 ps of 320 at most) | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 57.2 ps | 41.6 ps | 56.5 ps | 56.5 ps | sign-off clocks |
+| Port registers from their pin's edge | within 20 um | 6.2 um at most | 7.6 um at most | 7.0 um at most | 7.0 um at most | port_distance |
+| Spare cells within reach of every row point | 20 um | - | - | 17.5 um | 17.5 um | spare_check |
+| Power, sustained workload, SS | must not rise; 1.2: at most 119.49 mW plus spare leakage | 121.1 mW | 119.5 mW | 119.67 mW, missed | 119.675 mW, missed | sign-off power |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off drc, lvs, routing |
 
 ## Sign-off
 
@@ -201,6 +202,7 @@ when they are missing.
 | `make signoff-1-3`, `make handoff-1-3` | the whole 1.3 sign-off run (signoff/nenagh_csc_1_3.toml) and own checks, and its hand-off views in build/handoff_1_3 |
 | `make spare-check` | spare cell content, regions and reach on a database |
 | `make base-check` | the routed base's 7_eco.def against release 1.2's MD5 sum (also the first step of `make metal-eco`) |
+| `make power-eco`, `make signoff-power` | development only, in no release: scan flops with slack moved from LVT to RVT on the routed base (pwr results), and the whole sign-off run and own checks on it (runs/033) |
 
 `make handoff` builds, from the routed database after the ECO stage:
 
