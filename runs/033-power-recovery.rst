@@ -122,4 +122,41 @@ base's DEF). Release 1.2 (run 030) and release 1.3 (run 032) were built
 and signed off without it. Taking it is a new release of both: the pwr
 stage in the chain between the ECO stage and the metal-only change, the
 base check's sum taken from its DEF, and one release run from a fresh
-clone. That is open.
+clone. That is open, and section 5 shows that this attempt cannot enter
+it as it stands.
+
+5 Revision 1.3's change on this base
+====================================
+
+The metal-only change (flow/metal_eco.tcl, through ORFS's run target as
+``make metal-eco`` runs it, at 8 threads, 16:47 to 17:23 UTC) was run on
+7_pwr in place of 7_eco, and sign-off's slack, frozen, equiv and power
+checks read the result with signoff/nenagh_csc_1_3.toml and its frozen
+start on 7_pwr (17:23 to 17:33 UTC):
+
+::
+
+  PASS  equiv        6 of 6 items passed, 186 s
+  PASS  frozen       10 of 10 items passed, 193 s
+  FAIL  slack        35 of 36 items passed, 374 s
+          fail setup/func/SS: -0.024014 ns (at least 0), u_bridge_c/u_sync_request/q$_DFF_P_/QN to u_slip_counters/slip_capture[4]$_SDFFE_PP0P_/D; 9 of 14567 endpoints miss, by 0.1898 ns in all
+  PASS  power        4 of 4 items passed, 601 s
+  figures: power_mw=118.94 period_ns=1 setup_slack_ns=-0.024014 hold_slack_ns=0.015915
+
+The path is the CLEAR path of trace 0, which reads +33.6 ps on release
+1.3 (run 031, section 5) and about +107 ps on the base. The power stage
+judged its flops on the base, where they had over 60 ps, and moved both
+the request synchronizer's second stage (u_bridge_c/u_sync_request/q, whose
+QN now takes 144.7 ps at SS) and the capture registers to RVT; the change
+then adds its new gate (spare_47_oai21_1, 21.3 um away) to the path, and it
+misses by 24.0 ps.
+
+So attempt 1 meets release 1.2's power target but leaves no room for the
+metal-only change of 1.3, which a base with spare cells exists to take.
+The next attempt keeps on LVT the flops at both ends of the paths that the
+planned change lengthens (the request synchronizer and the SLIP_CAPTURE
+registers, about 130 flops; at the mean saving of 0.12 uW a flop measured
+here, about 0.015 mW of the 0.73 mW saved) and is judged on both 7_pwr and
+the 1.3 change on it before it enters a release. It was not run in this
+session.
+

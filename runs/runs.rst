@@ -67,6 +67,7 @@ Run  Change                                Stage         WNS     TNS      Hold  
 032  release 1.2 base again, f99f68c       sign-off      +28.1   0        +10.3  0            0    13,453
 032  release 1.3, f99f68c, SIGNOFF PASS    sign-off      +28.1   0        +10.3  0            0    13,453
 033  6,233 scan flops to RVT (power)       sign-off      +25.3   0        +15.9  0            0    13,453
+033  1.3 change on 7_pwr (slack only)      sign-off      -24.0   -190     +15.9  0            \-   13,453
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

@@ -68,7 +68,7 @@ Open, with a row in signoff/pending:
   with slack from LVT to RVT on the routed base (flow/power_recovery.tcl,
   `make power-eco`, which no release target calls): the same wires, only
   the threshold layers change, and sign-off reads 118.94 mW, setup
-  +25.3 ps and hold +15.9 ps on it (a whole sign-off run on it, SIGNOFF PASS with 30 passed). Since it changes base
+  +25.3 ps and hold +15.9 ps on it (a whole sign-off run on it, SIGNOFF PASS with 30 passed). Revision 1.3's change on that base misses setup by 24.0 ps on the CLEAR path of trace 0, since the stage also moved that path's flops to RVT (runs/033, section 5), so the next attempt keeps them on LVT. Since it changes base
   layers, it needs a new release of both 1.2 and 1.3 on the new base,
   which has not been run.
 
