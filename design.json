@@ -14,6 +14,7 @@
     "rtl/sram_64x64.sv",
     "rtl/sram_128x64.sv",
     "rtl/ingress.sv",
+    "rtl/weight_normalizer.sv",
     "rtl/phase_model.sv",
     "rtl/smoother_lane.sv",
     "rtl/smoother.sv",
@@ -68,15 +69,15 @@
       "+test=workload",
       "+test=bubbles",
       "+test=slips",
-      "+test=noiseless",
-      "+test=start_phase",
-      "+test=config",
+      "+test=noiseless,start_phase",
+      "+test=config,midconfig",
       "+test=carriers",
-      "+test=core_reset",
+      "+test=clock_stopped,core_reset",
       "+test=hreset",
-      "+test=clock_stopped",
-      "+test=midconfig",
-      "+test=stress"
+      "+test=stress",
+      "+test=weights",
+      "+test=common_jump",
+      "+test=hreset_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -90,11 +90,14 @@ set_output_delay {*}$bus_outside  -min   0 $bus_scan_out
 # core_rst_n and hresetn are asynchronous at the port and each enters a
 # two-stage synchronizer. Setup is bounded to one core_clk period from the pin
 # and hold is not checked, because the synchronizer takes either edge. The
-# zero input delay only names each reset's domain.
+# zero input delay names each reset's domain.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$bus_outside  0 [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to [all_registers]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
+
+# hresetn also forces hreadyout high and hresp low through one gate each. That
+# path is timed as a bus input to a bus output, 1000 ps from the pin.
 
 # ---------------------------------------------------------------- crossings
 # core_clk and hclk are asynchronous. Every crossing enters a synchronizer or

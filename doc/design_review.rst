@@ -125,9 +125,8 @@ scripts by their file under scripts/.
        quarter turn off, and a trace with a static offset of 200 LSB stayed
        rotated.
      - serious
-     - The first valid word seeds the common phase from the lowest enabled
-       trace and every offset from its full-turn difference (specification
-       4.2).
+     - The first valid word seeds every offset from its full-turn difference
+       to the lowest enabled trace (specification 4.2).
      - test=start_phase, test=core_reset (restart at 700 LSB)
    * - S2
      - An AHB access in the first cycle after hresetn rose was lost with an

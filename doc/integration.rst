@@ -244,8 +244,9 @@ The power-up order is given in the following table.
 ====  ================================================  ===========================================
 Step  Chip                                              Block
 ====  ================================================  ===========================================
-1     supplies up, core_rst_n and hresetn low           outputs undefined until each clock has run
-                                                        with its reset low
+1     supplies up, core_rst_n and hresetn low           in_ready and out_valid undefined until
+                                                        core_clk has run four cycles with its reset
+                                                        low, hreadyout high and hresp OKAY
 2     hclk runs, hresetn low for at least 3 hclk        slave idle, hreadyout high
       cycles, master drives IDLE
 3     hresetn released, core_clk still stopped          ID and STATUS answer, STATUS.CORE_RESET is

@@ -52,7 +52,8 @@ no carrier is enabled is dropped and travels as a bubble.
 A word accepted in cycle n leaves in cycle n + L with out_valid high, where
 L = 110 + SMOOTHER_TAPS/2 (specification section 3). Words leave in the order
 they arrived. A cycle without an accepted word gives a cycle with out_valid
-low exactly L cycles later. Words in flight when a core reset is asserted are
+low exactly L cycles later. The word due in the first cycle of the synchronized reset
+(the first cycle with in_ready low) still leaves. Later words in flight are
 lost, and out_valid is low from the second cycle of the synchronized reset
 until the first word accepted after it arrives.
 
@@ -79,8 +80,8 @@ value.
 
 While the core side is in reset, and for two hclk cycles after it leaves
 reset, every access to a core-domain register ends with ERROR. A core-domain
-access already waiting when the core enters reset also ends with ERROR and has
-no effect.
+access that the core has not served when it enters reset ends with ERROR and
+has no effect.
 
 3.2 Register map
 ----------------
@@ -123,9 +124,13 @@ the first slip of trace k after reset or after a CLEAR of trace k in revision
 and its other fields read 0 while the bit is 0.
 
 CARRIER_EN bit c enables carrier c (traces 2c and 2c+1). A carrier's enable
-acts at entry only. A word is accepted while at least one carrier is enabled,
-and a disabled carrier's traces get a weight of zero in the common phase.
-Their symbols are still rotated and flagged. TRACK_SHIFT sets the gain of the
+decides at entry whether a word is accepted, and in the cycle after entry
+whether its traces are weighted. A word is accepted while at least one
+carrier is enabled, and a disabled carrier's traces get a weight of zero in
+the common phase and take no part in its quarter-turn agreement. Their
+symbols are still rotated and flagged. The weights of the enabled traces are
+scaled to a sum of 256, so any values from 0 to 255 give a weighted mean
+(specification 4.5). TRACK_SHIFT sets the gain of the
 offset trackers to 2^-TRACK_SHIFT, and 0 stops them.
 
 3.3 Concurrent events
@@ -152,7 +157,9 @@ read of SLIP_CAPTURE k and a slip that loads it  the old or the new capture,
 read of WORD_COUNT and a valid output word       either value, order free
 write of WEIGHT, COEF, CTRL or PENALTY while     each word sees the old or the
 words flow                                       new value of each register as
-                                                 a whole, order free
+                                                 a whole, order free, and the
+                                                 normalized weight of each
+                                                 trace as a whole
 write of CARRIER_EN to 0 while words flow        words in flight drain; later
                                                  words are dropped
 ===============================================  =============================
@@ -161,9 +168,12 @@ write of CARRIER_EN to 0 while words flow        words in flight drain; later
 =======================
 
 A configuration write takes effect in the core domain between one word and
-the next. The phase model reads CARRIER_EN and the weights in P2, the
-smoother reads COEF in S2, and the add-compare-select reads PENALTY, so a
-change reaches different stages in different words. Results near a change are
+the next. The phase model reads CARRIER_EN in the cycle after entry and the
+normalized weights in the cycle after that, the smoother reads COEF in S2,
+and the add-compare-select reads PENALTY, so a change reaches different
+stages in different words. The normalized weights follow a write of CTRL or
+WEIGHT within 74 cycles, and a carrier that is enabled again is weighted from
+then on (specification 4.5). Results near a change are
 valid outputs of a mixed configuration, and words well after it follow the new
 one.
 
@@ -178,6 +188,9 @@ slip captures, and drops in_ready two to three core_clk cycles later. In
 revision 1.3 the first slip after the reset is the one that a capture holds. The hclk side sees the core
 in reset through its own synchronizer of core_rst_n, so STATUS.CORE_RESET rises
 and core-domain accesses end with ERROR even when core_clk is not running.
+STATUS.CORE_RESET rises two to three hclk cycles after core_rst_n falls at the
+port (at once in test_mode), and falls two to three hclk cycles after the end
+of cycle 0.
 After release, in_ready rises in cycle 0 and a word presented in that cycle is
 accepted. The first word accepted fixes the quadrant frame of every trace
 (specification section 4.2). A core-domain access starting within two hclk
@@ -186,14 +199,16 @@ cycles after STATUS.CORE_RESET falls ends with ERROR.
 5.2 AHB reset alone
 -------------------
 
-hresetn low returns the slave to idle with hreadyout high. The master must
-drive IDLE while hresetn is low, as AHB-Lite requires. The datapath runs
+hresetn low returns the slave to idle. hreadyout is high and hresp is OKAY
+from the moment hresetn falls at the port until it rises, whatever transfer
+was waiting, as AHB-Lite requires of a slave in reset. The master must drive
+IDLE while hresetn is low. The datapath runs
 on with its configuration, the counters keep counting, and the slip
 captures keep what they hold. A write cut off by
 the reset takes effect once or not at all, and no access is performed that the
-bus did not issue. An access whose address phase comes in the first cycle
-after hresetn rises at the port is held with wait states until the
-synchronized reset ends, and is then performed normally.
+bus did not issue. A core-domain access whose address phase comes in the first cycle after
+hresetn rises at the port is held with wait states until the synchronized
+reset ends, and is then performed normally. ID and STATUS answer at once.
 
 5.3 Reset pulse widths
 ----------------------
@@ -202,9 +217,9 @@ hresetn must be held low for at least 3 hclk cycles and core_rst_n for at
 least 16 core_clk cycles with the clock running. The slave sees hresetn two to
 three hclk cycles after the port, so a write in its data phase at that moment
 can still take effect once, with the write data of its first data cycle. A
-read that the core served just before its reset can end OKAY with the value
-read before the reset. Otherwise it ends with ERROR. Stale data is never
-returned.
+read or write that the core served just before its reset can end OKAY, a read
+with the value read before the reset. Otherwise it ends with ERROR. Stale data
+is never returned.
 
 5.4 Both resets
 ---------------

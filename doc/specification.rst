@@ -126,72 +126,145 @@ Throughput is one word, 32 symbols, in every cycle.
 4.1 Registers
 -------------
 
-The phase model keeps one common phase C, one offset o_k for each trace, and
-a flag seeded, all reset by the core reset to zero. Inputs are the phase
-estimates phi_k of the word, the weights w_k, the carrier enables and the
-tracker shift ts, all from the register map (interface description 3.2).
+The phase model keeps one offset o_k and one slip state s_k (2 bits, the
+quarter turn at which the trace stands) for each trace and a flag seeded, all
+reset by the core reset to zero, and eight normalized weights n_k (section
+4.5), reset to 32. Its inputs are the phase estimates phi_k of the word, the
+carrier enables, the weights w_k and the tracker shift ts, all from the
+register map (interface description 3.2). The common phase is not a register:
+each word's common phase C is the weighted mean of its eight traces, taken
+against its own reference trace (sections 4.2 to 4.4).
 
-4.2 P1: offset removal
-----------------------
+4.2 P1: reference and offset removal
+------------------------------------
+
+The reference trace r of a word is the lowest-numbered trace whose carrier is
+enabled at entry, in the cycle in which the word is accepted, so its carrier
+was enabled when the word was accepted.
 
 For a valid word with seeded set, each trace's phase is taken against its
-offset and the common phase::
+offset and against the reference trace::
 
-    x_k  = ({phi_k, 6'b0} - o_k - C) mod 2^16
-    Cref = C
+    Cref = ({phi_r, 6'b0} - o_r) mod 2^16
+    y_k  = ({phi_k, 6'b0} - o_k - Cref) mod 2^16          (so y_r = 0)
 
-For the first valid word after reset (seeded clear), the reference is taken
-from the lowest-numbered trace r whose carrier is enabled, and every offset is
-loaded from its trace's full-turn difference to it::
+For the first valid word after reset (seeded clear), every offset is loaded
+from its trace's full-turn difference to the reference trace::
 
-    x_k  = 0
+    y_k  = 0
     Cref = {phi_r, 6'b0}
-    at the end of the cycle: C <= {phi_r, 6'b0},
-                             o_k <= {(phi_k - phi_r) mod 1024, 6'b0},
+    at the end of the cycle: o_k <= {(phi_k - phi_r) mod 1024, 6'b0},
                              seeded <= 1
 
 The seed fixes the quadrant frame of every trace at the first word, so a link
 that starts at any common phase, or with any static offset on one trace, is
 decoded with all quadrants at 0 (second plan review, case 1).
 
-4.3 P2: quarter-turn deviation and weighting
+The carrier enables read in the cycle after entry, while the word is in the
+input register, choose the traces that take part in the agreement of section
+4.3, and the normalized weight of a trace whose carrier is disabled in that
+cycle is cleared at its end. The word is weighted with the normalized weights
+as they stand in the next cycle, while it is in P1::
+
+    n'_k = n_k as left at the end of the cycle after entry
+         = 0 if carrier k/2 is disabled in that cycle
+
+4.3 P2: quarter-turn agreement and weighting
 --------------------------------------------
 
-Each deviation is reduced modulo a quarter turn before it is weighted, so a
-slipped trace does not move the mean::
+Each trace's position against the reference is split into a whole number of
+quarter turns and a deviation within the quarter turn. The whole quarter
+turns, less the difference of the two traces' slip states, are the same for
+every trace that has not slipped since its slip state was last taken, and
+the value that most enabled traces agree on is taken for all. A common move
+of any size between two accepted words is therefore followed, while a trace
+that leaves the others by a quarter turn neither moves the mean nor takes the
+others with it::
 
-    dev_k  = wrap14(x_k)                       (unit 1/64 LSB)
-    w'_k   = w_k if carrier k/2 is enabled, else 0
-    prod_k = w'_k * dev_k
+    q_k    = (((y_k + 2^13) >> 14) - s_k + s_r) mod 4
+    A      = the value of q_k held by the most traces whose carrier is
+             enabled, the lowest value on a tie
+    dev_k  = wrap14(y_k)                            (unit 1/64 LSB)
+    prod_k = n'_k * dev_k
 
-4.4 P3: mean, residual and update
----------------------------------
+The reference trace has q_r = 0 and, unless CTRL changed in the cycle after
+entry, takes part in the agreement, so A is 0 unless more enabled traces
+agree on another value than on the reference's. With words in every cycle, a
+new slip stands out in the votes of three words before the trace's slip
+state takes it, and the agreement holds while the traces whose slips stand
+out are fewer than the others, or as many when the reference is not among
+them. The mean uses the same s_r as the vote.
+
+4.4 P3: mean and residual
+-------------------------
 
 ::
 
-    mean  = (sum over k of prod_k) >>> 8
-    e_k   = wrap14(dev_k - mean)
-    res_k = wrap16(x_k - mean) >>> 6            (signed 10 bit, unit 1 LSB)
+    mean  = ((A - s_r) * 2^14 + ((sum over k of prod_k) >>> 8)) mod 2^16
+    e_k   = wrap14(y_k - mean)
+    res_k = wrap16(y_k - mean) >>> 6                (signed 10 bit, unit 1 LSB)
+    C     = (Cref + mean) mod 2^16                  (common phase of the word)
 
-At the end of a valid word's P3 cycle the common phase is updated, and at the
-end of the next cycle (P4) the offsets::
+At the end of the cycle after a valid word's P3 cycle (P4) the offsets and
+slip states are updated::
 
-    P3:  C   <= (Cref + mean) mod 2^16
     P4:  o_k <= (o_k + inc_k) mod 2^16,
          inc_k = 0 when ts = 0, else (e_k + 2^(ts-1)) >>> ts
+         s_k <= ((res_k + 128) >> 8) mod 4
 
-The mean can exceed 16 bits when the weights sum to more than 256, and every
-use of it is taken modulo 2^16.
+With normalized weights that sum to 256 the mean is the weighted mean of the
+traces' positions, each taken within a quarter turn of the agreed one. The
+sum of the n'_k is at most 256 and falls short of it by less than one per
+enabled trace (section 4.5). When every enabled weight is 0, the sum term is
+0 and the common phase is the reference trace's phase taken to the agreed
+quarter turn, C = Cref + (A - s_r) * 2^14.
 
-A word in P1 reads C as left by the word three cycles ahead of it and o_k as
-left by the word four cycles ahead, so the common phase uses the reference of
-three cycles earlier. The offset update takes the extra cycle for its
-rounding shift, and with a tracker gain of 2^-ts that delay changes nothing
-that matters. The offset trackers follow the quarter-turn deviation e_k only,
-so they never absorb a slip. With weights that sum to 256 the common phase
-follows the weighted mean in one update.
+For a word accepted in cycle n the phase model reads its inputs in the
+following cycles:
 
-On a bubble, C, o_k and seeded hold.
+==============================================  =========
+Input                                           Cycle
+==============================================  =========
+carrier enables that choose the reference       n
+o_k, carrier enables for the vote and clearing  n+1
+n_k, s_k                                        n+2
+update of o_k and s_k (P4)                      end of n+4
+==============================================  =========
+
+A word therefore reads o_k as left by the word accepted four cycles ahead of
+it and s_k as left by the word three cycles ahead. The offset update takes
+the extra cycle for its rounding shift, and with a tracker gain of 2^-ts that
+delay changes nothing that matters. The offset trackers follow
+the quarter-turn deviation e_k only, so they never absorb a slip.
+
+On a bubble, o_k, s_k and seeded hold.
+
+4.5 Weight normalization
+------------------------
+
+The weights are scaled so that the enabled ones sum to 256, less the
+rounding, whatever their register values::
+
+    w'_k = w_k if carrier k/2 is enabled, else 0
+    W    = sum over k of w'_k                        (0 to 2040)
+    n_k  = 0 when W = 0, else min(255, floor(256 * w'_k / W))
+
+The normalized weights are worked out by a sequential divider in the phm
+region, one bit of one trace in each core_clk cycle. A write of CTRL or of a
+WEIGHT register starts a pass at the first phm edge after the edge at which
+the write takes effect in the core domain, one cycle after it while the phm
+clock runs and two cycles after it while the gate is closed, and a later such
+write starts it again. The pass sums W over the next 8 cycles and then
+divides for traces 0 to 7, 8 cycles each, so n_k takes its new value 16 + 8k
+cycles after the pass starts, and every n_k is new at most 74 cycles after
+the write. The pass keeps the phm clock gate open. Words in P1 during a pass
+are weighted with n_k new for the traces done and old for the others. While
+no carrier is enabled the divider writes no n_k.
+
+Since a disabled carrier's n_k are cleared, a carrier that is enabled again
+is weighted once the pass started by that CTRL write has restored its n_k.
+The reset values (every w_k 0x20, every carrier enabled) give n_k = 32, the
+reset value.
 
 5 Smoother
 ==========
@@ -407,8 +480,10 @@ passes a two-stage synchronizer in its own domain, and the logic uses the
 result synchronously, because no ASAP7 scan flop has an asynchronous reset.
 In test_mode each synchronizer is bypassed, so the tester controls the reset
 directly. Valid bits, pointers, configuration, counters and every feedback
-register (offset trackers, common phase, path metrics, the smoother line) are
-reset. Feed-forward datapath registers are not.
+register (offset trackers, slip states, the seeded flag, normalized weights,
+path metrics, the smoother line) are reset. Feed-forward datapath registers
+are not. hreadyout is high and hresp OKAY while the hresetn port is low,
+ahead of the synchronizer.
 
 The synchronized core reset, stretched by 8 cycles past its release, opens
 every regional clock gate, so gated registers see their reset. in_ready is
@@ -512,9 +587,11 @@ synchronizers and reset logic sit on the ungated branch at each tap.
 An activity counter, reset to its maximum, is cleared when a word is accepted
 and counts up to 255 otherwise. The phm region runs while the counter is
 below N+12 (the word has left the smoother and the line holds only copies of
-the last residual) and in any cycle where in_valid is high at the port. The
-vit and sym regions run while it is below L+4. Carrier enables act only at
-entry, and words already in a region keep its gate open. The ctl enable
+the last residual), in any cycle where in_valid is high at the port, and
+while the weight normalizer has a pass waiting or running (section 4.5). The
+vit and sym regions run while it is below L+4. Carrier enables decide at
+entry which words are accepted, and words already in a region keep its gate
+open. The ctl enable
 ignores the carriers, so the register interface never locks.
 
 A region whose gate opens early only repeats the work of a bubble, so the

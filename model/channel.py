@@ -27,17 +27,26 @@ class Slip:
 
 
 @dataclass
+class Jump:
+    step: int
+    size: float
+
+
+@dataclass
 class Channel:
     seed: int
     start_phase: float = None
     offset: list = None
     estimate_noise: list = field(default_factory=lambda: [12.0] * TRACES)
     linewidth: float = LINEWIDTH_SYMBOL_PERIOD
+    walk: float = None
     modulation: str = "qpsk"
+    level: int = QPSK_LEVEL
     symbol_noise: float = 5.0
     unrelated: list = field(default_factory=list)
     unrelated_walk: float = 40.0
     extreme_every: int = 0
+    jumps: list = field(default_factory=list)
 
 
 @dataclass
@@ -48,9 +57,9 @@ class Stream:
     transmitted: list
 
 
-def constellation(modulation):
+def constellation(modulation, level=QPSK_LEVEL):
     if modulation == "qpsk":
-        levels = [-QPSK_LEVEL, QPSK_LEVEL]
+        levels = [-level, level]
     else:
         levels = [-3 * QAM16_STEP, -QAM16_STEP, QAM16_STEP, 3 * QAM16_STEP]
     return numpy.array(levels, dtype=float)
@@ -73,8 +82,10 @@ def generate(channel, in_valid, slips, junk_bubbles=False):
     offset = channel.offset
     if offset is None:
         offset = list(random.uniform(0, 1024, TRACES))
-    walk_rms = math.sqrt(2 * math.pi * channel.linewidth * SYMBOLS) * LSB_PER_RADIAN
-    levels = constellation(channel.modulation)
+    walk_rms = channel.walk
+    if walk_rms is None:
+        walk_rms = math.sqrt(2 * math.pi * channel.linewidth * SYMBOLS) * LSB_PER_RADIAN
+    levels = constellation(channel.modulation, channel.level)
 
     common = start
     unrelated_phase = {k: random.uniform(0, 1024) for k in channel.unrelated}
@@ -88,6 +99,9 @@ def generate(channel, in_valid, slips, junk_bubbles=False):
         for slip in slips:
             if slip.step == n:
                 slip_state[slip.trace] += slip.quarters
+        for jump in channel.jumps:
+            if jump.step == n:
+                common += jump.size
 
         if not in_valid[n]:
             in_data.append(int.from_bytes(random.bytes(74), "little") if junk_bubbles else 0)

@@ -11,17 +11,22 @@ from dataclasses import dataclass, field
 
 import numpy
 
-from channel import Channel, Slip, Stream, generate
-from nenagh_model import (BASE, BLOCK, CONFIG_END, DEFAULT_REVISION, QUARTER_TURN, REVISIONS,
-                          SYMBOLS, TRACES, Config, latency, pack_word, run)
+from channel import Channel, Jump, Slip, Stream, generate
+from nenagh_model import (BASE, BLOCK, CONFIG_END, CTRL, DEFAULT_REVISION, QUARTER_TURN,
+                          REVISIONS, SYMBOLS, TRACES, WEIGHT, Config, latency, pack_word, run)
 
 PREAMBLE = 100
 POSTAMBLE = 150
-ROW_LIMIT = 3000
+ROW_LIMIT = 3600
 
 # A core-domain write takes up to about ten hclk cycles (20 core_clk cycles)
 # on the bus, so every register write lengthens the preamble.
 CYCLES_PER_WRITE = 25
+
+# The model weights every word with the normalized weights of the final
+# configuration, which the divider has ready up to 74 cycles after the last
+# write of CTRL or WEIGHT, so the first word waits that long and a few more.
+NORMALIZE_CYCLES = 80
 
 
 @dataclass
@@ -44,7 +49,11 @@ def at(index, preamble=PREAMBLE):
 
 
 def preamble_for(setting, taps):
-    return PREAMBLE + CYCLES_PER_WRITE * len(setting.register_writes(taps))
+    writes = setting.register_writes(taps)
+    preamble = PREAMBLE + CYCLES_PER_WRITE * len(writes)
+    if any(address == CTRL or WEIGHT <= address < WEIGHT + 4 * TRACES for address, _ in writes):
+        preamble += NORMALIZE_CYCLES
+    return preamble
 
 
 def triangular_coefficients(taps):
@@ -164,7 +173,74 @@ def stress(taps):
                 source=lambda valid: wandering_stream(9031, valid))
 
 
-CASES = [workload, bubbles, slips, noiseless, start_phase, config, carriers, restart, stress]
+# ---------------------------------------------------------------------------
+# Clean link: weights and common jumps
+# ---------------------------------------------------------------------------
+
+CLEAN_WORDS = 3000
+JUMP_WORDS = 400
+
+WEIGHT_SETS = {
+    "weights_ff":      [0xFF] * TRACES,
+    "weights_80":      [0x80] * TRACES,
+    "weights_60":      [0x60] * TRACES,
+    "weights_below":   [0x18, 0x10, 0x20, 0x08, 0x1C, 0x14, 0x0C, 0x18],
+    "weights_unequal": [0xF0, 0x30, 0xA0, 0x10, 0x70, 0xC8, 0x00, 0x58],
+}
+
+
+def clean_link(seed, jumps=()):
+    return Channel(seed=seed, estimate_noise=[1.0] * TRACES, walk=0.5, level=64,
+                   symbol_noise=0.0, jumps=list(jumps))
+
+
+# Every set gets the preamble of eight weight writes, so the five cases
+# share their input rows
+def weighted_clean_link(name):
+    setting = Config(weight=list(WEIGHT_SETS[name]))
+    preamble = PREAMBLE + CYCLES_PER_WRITE * TRACES + NORMALIZE_CYCLES
+    return Case(name, framed([True] * CLEAN_WORDS, preamble), [], clean_link(9101), setting)
+
+
+def weights_ff(taps):
+    return weighted_clean_link("weights_ff")
+
+
+def weights_80(taps):
+    return weighted_clean_link("weights_80")
+
+
+def weights_60(taps):
+    return weighted_clean_link("weights_60")
+
+
+def weights_below(taps):
+    return weighted_clean_link("weights_below")
+
+
+def weights_unequal(taps):
+    return weighted_clean_link("weights_unequal")
+
+
+# Every trace moves by the same amount across an idle gap. The bubble rows
+# carry junk, because the testbench also presents them with no carrier
+# enabled.
+def common_jump(name, gap, size, seed):
+    body = [True] * JUMP_WORDS + [False] * gap + [True] * JUMP_WORDS
+    channel = clean_link(seed, [Jump(at(JUMP_WORDS), size)])
+    return Case(name, framed(body), [], channel, junk_bubbles=True)
+
+
+def jump_up(taps):
+    return common_jump("jump_up", 1200, 150, 9201)
+
+
+def jump_down(taps):
+    return common_jump("jump_down", 2000, -170, 9202)
+
+
+CASES = [workload, bubbles, slips, noiseless, start_phase, config, carriers, restart, stress,
+         weights_ff, weights_80, weights_60, weights_below, weights_unequal, jump_up, jump_down]
 
 
 # ---------------------------------------------------------------------------
@@ -322,7 +398,7 @@ def report_lines(outcomes, taps, revision_name):
     lines = [f"Reference model cases, revision {revision_name}, SMOOTHER_TAPS {taps}, "
              f"latency {latency(taps)}",
              "",
-             f"{'case':<12} {'rows':>5} {'words':>6} {'trace-words':>11} "
+             f"{'case':<16} {'rows':>5} {'words':>6} {'trace-words':>11} "
              f"{'accuracy':>9} {'all eight':>9} {'slips':>5} {'flags':>5}"]
     for outcome in outcomes:
         result = outcome.result
@@ -332,7 +408,7 @@ def report_lines(outcomes, taps, revision_name):
             scores = f"{'-':>9} {'-':>9}"
         else:
             scores = f"{outcome.accuracy:>9.5f} {outcome.word_accuracy:>9.5f}"
-        lines.append(f"{outcome.case.name:<12} {len(result.out_valid):>5} {words:>6} "
+        lines.append(f"{outcome.case.name:<16} {len(result.out_valid):>5} {words:>6} "
                      f"{outcome.compared:>11} {scores} {len(outcome.case.slips):>5} {flags:>5}")
     lines.append("")
     for outcome in outcomes:

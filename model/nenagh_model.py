@@ -58,6 +58,16 @@ class Config:
     def trace_enabled(self, trace):
         return (self.carrier_en >> (trace // 2)) & 1 == 1
 
+    def reference_trace(self):
+        return next((k for k in range(TRACES) if self.trace_enabled(k)), 0)
+
+    def normalized_weights(self):
+        enabled = [self.weight[k] if self.trace_enabled(k) else 0 for k in range(TRACES)]
+        total = sum(enabled)
+        if total == 0:
+            return [0] * TRACES
+        return [min(255, 256 * value // total) for value in enabled]
+
     @classmethod
     def from_writes(cls, writes, taps):
         config = cls()
@@ -125,12 +135,14 @@ def pack_word(symbols, phases):
 # ---------------------------------------------------------------------------
 
 class PhaseModel:
-    """Offset removal, quarter-turn weighting, mean and residual (P1 to P4)."""
+    """Reference removal, quarter-turn agreement, weighted mean and residual
+    (P1 to P4), with the normalized weights of a static configuration."""
 
     def __init__(self, config):
         self.config = config
-        self.common = 0
+        self.normalized = config.normalized_weights()
         self.offset = [0] * TRACES
+        self.slip_state = [0] * TRACES
         self.seeded = False
         self.p1 = None
         self.p2 = None
@@ -141,58 +153,70 @@ class PhaseModel:
         """Advance one cycle with the phases of the word entering P1 (None
         on a bubble) and return the residuals of the word leaving P3."""
         config = self.config
+        enabled = [config.trace_enabled(k) for k in range(TRACES)]
 
-        # P4 offset update
+        # P4 offset and slip state update
         offset_next = list(self.offset)
+        slip_next = list(self.slip_state)
         if self.p3 is not None:
+            error, residual = self.p3
             shift = config.track_shift
             for k in range(TRACES):
                 if shift:
-                    increment = (self.p3[k] + (1 << (shift - 1))) >> shift
+                    increment = (error[k] + (1 << (shift - 1))) >> shift
                     offset_next[k] = (self.offset[k] + increment) & 0xFFFF
+                slip_next[k] = ((residual[k] + 128) >> 8) % 4
 
-        # P3 mean, residual and common phase update
-        common_next = self.common
+        # P3 mean and residual
+        p3_next = None
         residual = None
-        error = None
         self.mean = None
         if self.p2 is not None:
-            x, deviation, product, reference = self.p2
-            mean = sum(product) >> 8
-            error = [wrap(deviation[k] - mean, 14) for k in range(TRACES)]
-            residual = [wrap(x[k] - mean, 16) >> 6 for k in range(TRACES)]
-            common_next = (reference + mean) & 0xFFFF
+            y, product, agreed, reference_state = self.p2
+            mean = (((agreed - reference_state) << 14) + (sum(product) >> 8)) & 0xFFFF
+            error = [wrap(y[k] - mean, 14) for k in range(TRACES)]
+            residual = [wrap(y[k] - mean, 16) >> 6 for k in range(TRACES)]
+            p3_next = (error, residual)
             self.mean = mean
 
-        # P2 quarter-turn deviation and weighting
+        # P2 quarter-turn agreement and weighting
         p2_next = None
         if self.p1 is not None:
-            x, reference = self.p1
-            deviation = [wrap(x[k], 14) for k in range(TRACES)]
-            product = [(config.weight[k] if config.trace_enabled(k) else 0) * deviation[k]
-                       for k in range(TRACES)]
-            p2_next = (x, deviation, product, reference)
+            y, r = self.p1
 
-        # P1 offset removal, or seed on the first word
+            # The mean takes the reference's slip state read here for the
+            # vote, not the one left a cycle later
+            reference_state = self.slip_state[r]
+            votes = [0] * 4
+            for k in range(TRACES):
+                if enabled[k]:
+                    quarter = (((y[k] + (1 << 13)) >> 14) - self.slip_state[k]
+                               + reference_state) % 4
+                    votes[quarter] += 1
+            agreed = max(range(4), key=lambda quarter: (votes[quarter], -quarter))
+            product = [(self.normalized[k] if enabled[k] else 0) * wrap(y[k], 14)
+                       for k in range(TRACES)]
+            p2_next = (y, product, agreed, reference_state)
+
+        # P1 reference and offset removal, or seed on the first word
         p1_next = None
         seeded_next = self.seeded
         if phases is not None:
+            r = config.reference_trace()
             if self.seeded:
-                x = [((phases[k] << 6) - self.offset[k] - self.common) & 0xFFFF
+                reference = ((phases[r] << 6) - self.offset[r]) & 0xFFFF
+                y = [((phases[k] << 6) - self.offset[k] - reference) & 0xFFFF
                      for k in range(TRACES)]
-                p1_next = (x, self.common)
+                p1_next = (y, r)
             else:
-                r = next(k for k in range(TRACES) if config.trace_enabled(k))
-                reference = phases[r] << 6
-                p1_next = ([0] * TRACES, reference)
-                common_next = reference
+                p1_next = ([0] * TRACES, r)
                 offset_next = [((phases[k] - phases[r]) & 0x3FF) << 6 for k in range(TRACES)]
                 seeded_next = True
 
         self.offset = offset_next
-        self.common = common_next
+        self.slip_state = slip_next
         self.seeded = seeded_next
-        self.p3 = error
+        self.p3 = p3_next
         self.p2 = p2_next
         self.p1 = p1_next
         return residual

@@ -4,9 +4,12 @@
 # ============================================================================
 
 import functools
+import math
 import os
 import sys
 import traceback
+
+import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -262,32 +265,52 @@ def test_case_files_reproduce():
 # ---------------------------------------------------------------------------
 
 def phase_recursion(words, config):
-    """The common phase seen by word m is the one left by word m-3, and the
-    offsets seen are the ones left by word m-4."""
-    r = next(k for k in range(TRACES) if config.trace_enabled(k))
-    seed = words[0][r] << 6
-    common_after = []
+    """The offsets seen by word m are the ones left by word m-4 and the slip
+    states the ones left by word m-3. Everything else is taken from word m
+    alone."""
+    enabled = [config.trace_enabled(k) for k in range(TRACES)]
+    r = enabled.index(True)
+    total = sum(config.weight[k] for k in range(TRACES) if enabled[k])
+    weight = [min(255, 256 * config.weight[k] // total) if enabled[k] and total else 0
+              for k in range(TRACES)]
     offset_after = []
+    slip_after = []
     residual = []
     for m, phases in enumerate(words):
         if m == 0:
-            common_after.append(seed)
             offset_after.append([((phases[k] - phases[r]) & 0x3FF) << 6 for k in range(TRACES)])
+            slip_after.append([0] * TRACES)
             residual.append([0] * TRACES)
             continue
-        common = common_after[max(m - 3, 0)]
         offset = offset_after[max(m - 4, 0)]
-        x = [((phases[k] << 6) - offset[k] - common) & 0xFFFF for k in range(TRACES)]
-        deviation = [wrap(value, 14) for value in x]
-        mean = sum((config.weight[k] if config.trace_enabled(k) else 0) * deviation[k]
-                   for k in range(TRACES)) >> 8
-        error = [wrap(deviation[k] - mean, 14) for k in range(TRACES)]
+        slip = slip_after[max(m - 3, 0)]
+        position = [(phases[k] << 6) - offset[k] for k in range(TRACES)]
+        y = [(position[k] - position[r]) & 0xFFFF for k in range(TRACES)]
+
+        # Quarter turn held by most enabled traces, the lowest on a tie
+        quarters = [(math.floor(y[k] / 2 ** 14 + 0.5) - slip[k] + slip[r]) % 4
+                    for k in range(TRACES) if enabled[k]]
+        agreed = min(quarters, key=lambda quarter: (-quarters.count(quarter), quarter))
+
+        total_product = sum(weight[k] * wrap(y[k], 14) for k in range(TRACES))
+        mean = ((agreed - slip[r]) * 2 ** 14 + total_product // 256) % 2 ** 16
+        error = [wrap(y[k] - mean, 14) for k in range(TRACES)]
         shift = config.track_shift
         increment = [(e + (1 << (shift - 1))) >> shift if shift else 0 for e in error]
-        common_after.append((common + mean) & 0xFFFF)
         offset_after.append([(offset_after[-1][k] + increment[k]) & 0xFFFF
                              for k in range(TRACES)])
-        residual.append([wrap(x[k] - mean, 16) >> 6 for k in range(TRACES)])
+        residual.append([wrap(y[k] - mean, 16) >> 6 for k in range(TRACES)])
+        slip_after.append([math.floor(value / 256 + 0.5) % 4 for value in residual[-1]])
+    return residual
+
+
+def phase_model_residuals(config, words):
+    model = PhaseModel(config)
+    residual = []
+    for phases in list(words) + [None, None]:
+        out = model.clock(phases)
+        if out is not None:
+            residual.append(out)
     return residual
 
 
@@ -295,23 +318,210 @@ def test_phase_model_loop_delay():
     case = outcome("config", TAPS)
     words = [unpack_phases(case.stream.in_data[n]) for n, valid in enumerate(case.stream.in_valid)
              if valid]
-    for config in (Config(), case.case.config, Config(carrier_en=0x6, track_shift=1)):
+    configs = (Config(), case.case.config, Config(carrier_en=0x6, track_shift=1),
+               Config(weight=[0xFF] * TRACES, track_shift=2),
+               Config(carrier_en=0x9, weight=[0xF0, 0x30, 0xA0, 0x10, 0x70, 0xC8, 0x00, 0x58]))
+    for config in configs:
+        assert phase_model_residuals(config, words) == phase_recursion(words, config)
+
+
+# ---------------------------------------------------------------------------
+# Weight normalization
+# ---------------------------------------------------------------------------
+
+def test_weights_normalized():
+    for value in (0x01, 0x20, 0x60, 0x80, 0xFF):
+        assert Config(weight=[value] * TRACES).normalized_weights() == [32] * TRACES
+    assert Config(weight=[0] * TRACES).normalized_weights() == [0] * TRACES
+    assert Config(weight=[0, 0, 9, 0, 0, 0, 0, 0]).normalized_weights() == [0, 0, 255] + [0] * 5
+    assert Config(carrier_en=0x2, weight=[0xFF] * TRACES).normalized_weights() == \
+        [0, 0, 128, 128, 0, 0, 0, 0]
+
+    # Every size of weight sums to just under 256 over the enabled traces
+    random = numpy.random.RandomState(11)
+    for _ in range(2000):
+        limit = int(random.choice([2, 16, 64, 256]))
+        config = Config(carrier_en=int(random.randint(1, 16)),
+                        weight=[int(value) for value in random.randint(0, limit, TRACES)])
+        normalized = config.normalized_weights()
+        enabled = [k for k in range(TRACES) if config.trace_enabled(k)]
+        if sum(config.weight[k] for k in enabled) == 0:
+            assert normalized == [0] * TRACES
+            continue
+        assert all(normalized[k] == 0 for k in range(TRACES) if k not in enabled)
+        assert 256 - len(enabled) < sum(normalized) <= 256, (config, normalized)
+
+
+def test_mean_within_traces():
+    random = numpy.random.RandomState(12)
+    settings = [[0xFF] * TRACES, [0x80] * TRACES, [0x60] * TRACES,
+                [0x18, 0x10, 0x20, 0x08, 0x1C, 0x14, 0x0C, 0x18],
+                [0xF0, 0x30, 0xA0, 0x10, 0x70, 0xC8, 0x00, 0x58]]
+    for weight in settings:
+        config = Config(weight=weight, track_shift=0)
+        for _ in range(200):
+            base = [int(value) for value in random.randint(0, 1024, TRACES)]
+            spread = [int(value) for value in random.randint(-60, 61, TRACES)]
+            model = PhaseModel(config)
+            means = []
+            for phases in [base, [(base[k] + spread[k]) % 1024 for k in range(TRACES)], None, None]:
+                model.clock(phases)
+                if model.mean is not None:
+                    means.append(wrap(model.mean, 16) / 64)
+
+            # Positions are taken against trace 0
+            relative = [value - spread[0] for value in spread]
+            assert means[0] == 0
+            assert min(relative) - 1 <= means[1] <= max(relative) + 1, (weight, means, relative)
+
+
+# ---------------------------------------------------------------------------
+# Quarter-turn agreement
+# ---------------------------------------------------------------------------
+
+def steady_residuals(config, phases, words=8):
+    return phase_model_residuals(config, [phases] * words)[-1]
+
+
+def test_agreement_with_slipped_traces():
+    config = Config(track_shift=0)
+    base = [(100 + 37 * k + 5 * (k % 3)) % 1024 for k in range(TRACES)]
+    clean = steady_residuals(config, base)
+
+    # One, two or three traces turned by whole quarters, the reference among them
+    for slipped in ([0], [3], [7], [0, 5], [2, 6], [0, 1, 4], [3, 5, 7]):
+        for quarters in (1, 2, 3):
+            model = PhaseModel(config)
+            for _ in range(6):
+                model.clock(base)
+            turned = [(base[k] + 256 * quarters * (k in slipped)) % 1024 for k in range(TRACES)]
+            residual = None
+            for phases in [turned] * 3 + [None, None]:
+                out = model.clock(phases)
+                residual = out if out is not None else residual
+            expected = [wrap(clean[k] + 256 * quarters * (k in slipped), 10)
+                        for k in range(TRACES)]
+            assert residual == expected, (slipped, quarters, residual, expected)
+
+    # Four against four takes the lower quarter turn counted from trace 0
+    turned = [(base[k] + 256 * (k >= 4)) % 1024 for k in range(TRACES)]
+    model = PhaseModel(config)
+    residual = [model.clock(phases) for phases in [base] * 6 + [turned] * 3 + [None, None]][-1]
+    assert residual == [wrap(clean[k] + 256 * (k >= 4), 10) for k in range(TRACES)]
+    turned = [(base[k] + 256 * (k < 4)) % 1024 for k in range(TRACES)]
+    model = PhaseModel(config)
+    residual = [model.clock(phases) for phases in [base] * 6 + [turned] * 3 + [None, None]][-1]
+    assert residual == [wrap(clean[k] - 256 * (k >= 4), 10) for k in range(TRACES)]
+
+
+# Each slip turns the later words of its trace by whole quarter turns, on top
+# of a small static spread
+SPREAD = [0, 3, -2, 5, -4, 1, 2, -1]
+
+
+def slipped_stream(base, events, words):
+    state = [0] * TRACES
+    stream = [base]
+    turns = [list(state)]
+    for m in range(1, words):
+        for trace, word, quarters in events:
+            if word == m:
+                state[trace] += quarters
+        stream.append([(base[k] + SPREAD[k] + 256 * state[k]) % 1024 for k in range(TRACES)])
+        turns.append(list(state))
+    return stream, turns
+
+
+def check_slips_followed(config, events, words=80):
+    base = [(300 + 91 * k) % 1024 for k in range(TRACES)]
+    clean = phase_model_residuals(config, slipped_stream(base, [], words)[0])
+    stream, turns = slipped_stream(base, events, words)
+    residual = phase_model_residuals(config, stream)
+    for m in range(1, words):
+        expected = [wrap(clean[m][k] + 256 * turns[m][k], 10) for k in range(TRACES)]
+        assert residual[m] == expected, (events, m, residual[m], expected)
+
+
+def test_slips_one_at_a_time():
+    config = Config(track_shift=0)
+
+    # Five of eight traces slip in turn and stay slipped, all the same way
+    # and then in different ways
+    check_slips_followed(config, [(1, 12, +1), (2, 16, +1), (3, 23, +1), (5, 27, +1),
+                                  (6, 40, +1)])
+    check_slips_followed(config, [(7, 10, -1), (4, 14, +2), (1, 18, +1), (2, 30, -1),
+                                  (6, 33, +1), (5, 45, -1), (3, 60, +1)])
+
+    # Slips three words apart, the closest that leave one new slip at a time,
+    # and later slips of traces already slipped
+    check_slips_followed(config, [(1, 10, +1), (2, 13, +1), (3, 16, +1), (4, 19, +1),
+                                  (5, 22, +1), (6, 25, +1), (7, 28, +1), (1, 40, +1),
+                                  (2, 43, -1), (3, 46, +1)])
+
+
+def test_reference_slip():
+    config = Config(track_shift=0)
+    check_slips_followed(config, [(0, 12, +1)])
+    check_slips_followed(config, [(0, 12, -1), (5, 20, -1), (0, 30, +2), (3, 41, +1),
+                                  (6, 50, +1), (0, 60, -1)])
+
+    # With carrier 0 off the reference is trace 2, and traces 0 and 1 have no vote
+    config = Config(carrier_en=0xE, track_shift=0)
+    check_slips_followed(config, [(2, 12, +1), (4, 20, +1), (2, 30, +1), (5, 40, +1),
+                                  (6, 50, -1)])
+
+
+def test_injected_slips_decoded():
+    for name in ("workload", "bubbles", "slips", "config", "carriers", "restart"):
+        case = outcome(name, TAPS)
+        assert case.accuracy >= 0.999, f"{name}: accuracy {case.accuracy:.5f}"
+        assert sum(case.result.counters[:TRACES]) >= len(case.case.slips)
+
+
+# ---------------------------------------------------------------------------
+# Common jumps and clean links
+# ---------------------------------------------------------------------------
+
+def test_common_jump_followed():
+    config = Config(track_shift=0)
+    base = [(300 + 91 * k) % 1024 for k in range(TRACES)]
+    spread = [0, 3, -2, 5, -4, 1, 2, -1]
+    for size in (129, 150, -170, 255, 256, 300, 512, -400, 700):
         model = PhaseModel(config)
-        residual = []
-        for phases in words + [None, None]:
+        means = []
+        residuals = []
+        before = [(base[k] + spread[k]) % 1024 for k in range(TRACES)]
+        after = [(value + size) % 1024 for value in before]
+        for phases in [base] + [before] * 6 + [None] * 50 + [after] * 6 + [None, None]:
             out = model.clock(phases)
             if out is not None:
-                residual.append(out)
-        assert residual == phase_recursion(words, config)
+                means.append(model.mean)
+                residuals.append(out)
+        assert len(set(means[1:])) == 1, (size, means)
+        assert residuals[7:] == [residuals[1]] * 6, size
+        assert residuals[1] != [0] * TRACES
 
-    # A common step of 40 LSB is seen by three words, then the reference has it
-    model = PhaseModel(Config())
-    means = []
-    for phases in [[100] * TRACES] * 6 + [[140] * TRACES] * 6 + [None, None]:
-        model.clock(phases)
-        if model.mean is not None:
-            means.append(model.mean)
-    assert means == [0] * 6 + [40 * 64] * 3 + [0] * 3, means
+
+def test_clean_link_cases():
+    for name in generate_cases.WEIGHT_SETS:
+        case = outcome(name, TAPS)
+        result = case.result
+        assert sum(result.accepted) == generate_cases.CLEAN_WORDS
+        assert result.counters[:TRACES] == [0] * TRACES, f"{name}: slips {result.counters[:TRACES]}"
+        assert all(row == [0] * TRACES for row in result.quadrant), f"{name} left quadrant 0"
+    reference = outcome("weights_ff", TAPS).result.out_data
+    for name in ("weights_80", "weights_60"):
+        assert outcome(name, TAPS).result.out_data == reference, f"{name} differs from weights_ff"
+
+    for name in ("jump_up", "jump_down"):
+        case = outcome(name, TAPS)
+        result = case.result
+        assert result.counters[:TRACES] == [0] * TRACES, f"{name}: slips {result.counters[:TRACES]}"
+        assert all(row == [0] * TRACES for row in result.quadrant), f"{name} left quadrant 0"
+        delay = latency(TAPS)
+        for n, sent in enumerate(case.stream.transmitted):
+            if sent is not None:
+                assert unpack_symbols(result.out_data[n + delay]) == sent, f"{name} step {n}"
 
 
 # ---------------------------------------------------------------------------

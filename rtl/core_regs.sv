@@ -18,6 +18,7 @@ module core_regs #(
   output logic [3:0]                  track_shift,
   output logic [7:0]                  penalty,
   output logic [63:0]                 weight,
+  output logic                        weight_epoch,
   output logic [SMOOTHER_TAPS*4-1:0]  coef,
   output logic [7:0]                  clear_slip,
   output logic                        clear_words,
@@ -69,6 +70,14 @@ module core_regs #(
       else if (write && access_address == WEIGHT + 6'(k))
         weight[8*k +: 8] <= access_data[7:0];
     end
+  end
+
+  // Toggles at every write that can change the normalized weights
+  always_ff @(posedge clk) begin
+    if (rst)
+      weight_epoch <= 1'b0;
+    else if (write && (access_address == CTRL || access_address[5:3] == WEIGHT[5:3]))
+      weight_epoch <= ~weight_epoch;
   end
 
   always_ff @(posedge clk) begin

@@ -16,7 +16,9 @@ module csc_datapath #(
   input  logic [3:0]                  track_shift,
   input  logic [7:0]                  penalty,
   input  logic [63:0]                 weight,
+  input  logic                        weight_epoch,
   input  logic [SMOOTHER_TAPS*4-1:0]  coef,
+  output logic                        normalize_wake,
   output logic                        out_valid,
   output logic [519:0]                out_data,
   output logic [15:0]                 out_quadrant,
@@ -61,6 +63,8 @@ module csc_datapath #(
     .carrier_en     (carrier_en),
     .track_shift    (track_shift),
     .weight         (weight),
+    .weight_epoch   (weight_epoch),
+    .normalize_wake (normalize_wake),
     .residual_valid (residual_valid),
     .residual       (residual)
   );

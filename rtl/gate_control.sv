@@ -10,6 +10,7 @@ module gate_control #(
   input  logic        in_valid,
   input  logic        accept,
   input  logic        access_pending,
+  input  logic        normalize_wake,
   input  logic        hclk_reset,
   output logic [6:0]  step,
   output logic        enable_phm,
@@ -73,7 +74,8 @@ module gate_control #(
 
   // Each register holds the enable of the next cycle, so the windows are
   // compared against the counter's next value (activity + 1 unless accept)
-  assign phm_next = stretch_next | accept | (activity < PHM_WINDOW - 8'd1);
+  // The weight normalizer lives in phm and runs with no words flowing
+  assign phm_next = stretch_next | accept | (activity < PHM_WINDOW - 8'd1) | normalize_wake;
   assign out_next = stretch_next | accept | (activity < OUT_WINDOW - 8'd1);
 
   always_ff @(posedge clk) begin

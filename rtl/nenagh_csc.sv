@@ -75,6 +75,10 @@ module nenagh_csc #(
   logic [3:0]                  track_shift;
   logic [7:0]                  penalty;
   logic [63:0]                 weight;
+  logic                        weight_epoch;
+  logic                        normalize_wake;
+  logic                        slave_ready;
+  logic                        slave_response;
   logic [SMOOTHER_TAPS*4-1:0]  coef;
   logic [7:0]                  clear_slip;
   logic                        clear_words;
@@ -131,6 +135,7 @@ module nenagh_csc #(
     .in_valid       (in_valid),
     .accept         (accept),
     .access_pending (access_pending),
+    .normalize_wake (normalize_wake),
     .hclk_reset     (hclk_reset),
     .step           (step),
     .enable_phm     (enable_phm),
@@ -183,8 +188,8 @@ module nenagh_csc #(
     .hsize         (hsize),
     .hwdata        (hwdata),
     .hready        (hready),
-    .hreadyout     (hreadyout),
-    .hresp         (hresp),
+    .hreadyout     (slave_ready),
+    .hresp         (slave_response),
     .hrdata        (hrdata),
     .core_reset    (core_reset),
     .core_blocked  (core_blocked),
@@ -197,6 +202,11 @@ module nenagh_csc #(
     .issue_write   (issue_write),
     .issue_data    (issue_data)
   );
+
+  // AHB-Lite wants HREADYOUT high throughout reset, and hresetn takes two
+  // hclk edges to reach the slave, so the port itself forces the idle answer
+  assign hreadyout = slave_ready | ~hresetn;
+  assign hresp     = slave_response & hresetn;
 
   access_bridge_h u_bridge_h (
     .hclk              (hclk),
@@ -255,6 +265,7 @@ module nenagh_csc #(
     .track_shift    (track_shift),
     .penalty        (penalty),
     .weight         (weight),
+    .weight_epoch   (weight_epoch),
     .coef           (coef),
     .clear_slip     (clear_slip),
     .clear_words    (clear_words),
@@ -283,23 +294,25 @@ module nenagh_csc #(
   csc_datapath #(
     .SMOOTHER_TAPS (SMOOTHER_TAPS)
   ) u_datapath (
-    .clk_phm      (clk_phm),
-    .clk_vit      (clk_vit),
-    .clk_sym      (clk_sym),
-    .rst          (core_rst),
-    .step         (step),
-    .accept       (accept),
-    .in_data      (in_data),
-    .carrier_en   (carrier_en),
-    .track_shift  (track_shift),
-    .penalty      (penalty),
-    .weight       (weight),
-    .coef         (coef),
-    .out_valid    (out_valid),
-    .out_data     (out_data),
-    .out_quadrant (out_quadrant),
-    .out_margin   (out_margin),
-    .out_residual (out_residual)
+    .clk_phm        (clk_phm),
+    .clk_vit        (clk_vit),
+    .clk_sym        (clk_sym),
+    .rst            (core_rst),
+    .step           (step),
+    .accept         (accept),
+    .in_data        (in_data),
+    .carrier_en     (carrier_en),
+    .track_shift    (track_shift),
+    .penalty        (penalty),
+    .weight         (weight),
+    .weight_epoch   (weight_epoch),
+    .coef           (coef),
+    .normalize_wake (normalize_wake),
+    .out_valid      (out_valid),
+    .out_data       (out_data),
+    .out_quadrant   (out_quadrant),
+    .out_margin     (out_margin),
+    .out_residual   (out_residual)
   );
 
   assign scan_out = 16'h0;

@@ -10,6 +10,8 @@ module phase_model (
   input  logic [3:0]   carrier_en,
   input  logic [3:0]   track_shift,
   input  logic [63:0]  weight,
+  input  logic         weight_epoch,
+  output logic         normalize_wake,
   output logic         residual_valid,
   output logic [79:0]  residual
 );
@@ -18,16 +20,31 @@ module phase_model (
   // Product tree shape
   // ==========================================================================
 
-  // 64 weight-bit rows and one constant row, reduced by 3:2 levels. The first
-  // SPLIT levels run in P2, the others in P3.
+  // 64 weight-bit rows and one constant row, reduced by 3:2 levels. The
+  // agreed quarter turn joins as one more row at level JOIN, because its vote
+  // is as deep as the first levels. The first SPLIT levels run in P2, the
+  // others in P3.
   localparam int ROWS  = 65;
+  localparam int JOIN  = 7;
   localparam int SPLIT = 8;
+
+  function automatic int rows_into(int level);
+    int rows;
+    rows = ROWS;
+    for (int l = 1; l <= level; l++) begin
+      if (l == JOIN)
+        rows = rows + 1;
+      if (l < level)
+        rows = rows - rows / 3;
+    end
+    return rows;
+  endfunction
 
   function automatic int rows_after(int levels);
     int rows;
-    rows = ROWS;
-    for (int level = 0; level < levels; level++)
-      rows = rows - rows / 3;
+    rows = rows_into(levels + 1);
+    if (levels + 1 == JOIN)
+      rows = rows - 1;
     return rows;
   endfunction
 
@@ -48,53 +65,72 @@ module phase_model (
 
   // Per-trace values of 16 bits sit at [16k +: 16], errors at [14k +: 14]
   logic                  seeded;
-  logic [15:0]           common;
   logic [127:0]          offset;
+  logic [15:0]           slip_state;
+  logic [63:0]           normalized;
 
   logic                  p1_valid;
-  logic [15:0]           p1_reference;
-  logic [127:0]          p1_x;
-  logic [63:0]           p1_weight;
+  logic [127:0]          p1_y;
+  logic [3:0]            p1_enable;
+  logic [1:0]            p1_reference;
 
   logic                  p2_valid;
-  logic [15:0]           p2_reference_inverted;
-  logic [127:0]          p2_x_inverted;
+  logic [127:0]          p2_y_inverted;
   logic [24*CARRIED-1:0] p2_row;
 
   logic [111:0]          p3_error;
 
   // ==========================================================================
-  // P1 offset removal and seed
+  // Weight normalization
   // ==========================================================================
 
+  weight_normalizer u_normalizer (
+    .clk        (clk),
+    .rst        (rst),
+    .weight     (weight),
+    .carrier_en (carrier_en),
+    .epoch      (weight_epoch),
+    .wake       (normalize_wake),
+    .normalized (normalized)
+  );
+
+  // ==========================================================================
+  // P1 reference and offset removal
+  // ==========================================================================
+
+  logic [3:0]   entry_first;
+  logic [1:0]   reference;
   logic         seed;
   logic [9:0]   seed_phase;
   logic [127:0] x;
+  logic [15:0]  x_reference;
+  logic [127:0] y;
 
   assign seed = word_valid & ~seeded;
 
-  // With no carrier enabled (a CTRL write between entry and P1) trace 0 seeds
-  always_comb begin
-    casez (carrier_en)
-      4'b??10: seed_phase = phase[20 +: 10];
-      4'b?100: seed_phase = phase[40 +: 10];
-      4'b1000: seed_phase = phase[60 +: 10];
-      default: seed_phase = phase[0 +: 10];
-    endcase
+  // The reference follows the enables that accepted the word, decoded into
+  // a local one-hot register so that the reference select is one AND-OR deep
+  always_ff @(posedge clk) begin
+    entry_first <= (carrier_en == 4'd0) ? 4'b0001 : carrier_en & (~carrier_en + 4'd1);
   end
 
-  // phi - o - C as phi + ~o + ~C + 2, the 2 sitting in the empty fraction bits
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      logic [15:0] a;
-      logic [15:0] b;
-      logic [15:0] c;
-
-      a             = {phase[10*k +: 10], 6'b00_0010};
-      b             = ~offset[16*k +: 16];
-      c             = ~common;
-      x[16*k +: 16] = (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+    reference   = {entry_first[3] | entry_first[2], entry_first[3] | entry_first[1]};
+    seed_phase  = 10'd0;
+    x_reference = 16'd0;
+    for (int c = 0; c < 4; c++) begin
+      seed_phase  = seed_phase  | (phase[20*c +: 10] & {10{entry_first[c]}});
+      x_reference = x_reference | (x[32*c +: 16] & {16{entry_first[c]}});
     end
+  end
+
+  // y_k = (phi_k - o_k) - (phi_r - o_r), each difference taken first, so
+  // that the reference select sits between two short adders
+  always_comb begin
+    for (int k = 0; k < 8; k++)
+      x[16*k +: 16] = {phase[10*k +: 10], 6'd0} - offset[16*k +: 16];
+    for (int k = 0; k < 8; k++)
+      y[16*k +: 16] = x[16*k +: 16] - x_reference;
   end
 
   always_ff @(posedge clk) begin
@@ -105,15 +141,9 @@ module phase_model (
   end
 
   always_ff @(posedge clk) begin
-    p1_reference <= seed ? {seed_phase, 6'd0} : common;
-    p1_x         <= seed ? 128'd0 : x;
-  end
-
-  // Weights of disabled carriers are cleared here, and the copy sits beside
-  // the weighting rows instead of fanning out from the register file
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++)
-      p1_weight[8*k +: 8] <= weight[8*k +: 8] & {8{carrier_en[k/2]}};
+    p1_y         <= seed ? 128'd0 : y;
+    p1_enable    <= carrier_en;
+    p1_reference <= reference;
   end
 
   always_ff @(posedge clk) begin
@@ -121,6 +151,50 @@ module phase_model (
       seeded <= 1'b0;
     else if (word_valid)
       seeded <= 1'b1;
+  end
+
+  // ==========================================================================
+  // P2 quarter-turn agreement
+  // ==========================================================================
+
+  // Each enabled trace votes for its quarter turn from the reference, less
+  // its own slip state against the reference's, and the lowest quarter turn
+  // among the most votes wins. A trace that slipped long ago thus votes with
+  // the others, and only a slip newer than its state stands out.
+  logic [3:0] votes [4];
+  logic [1:0] agreed;
+  logic [1:0] reference_state;
+
+  always_comb begin
+    case (p1_reference)
+      2'd1:    reference_state = slip_state[4 +: 2];
+      2'd2:    reference_state = slip_state[8 +: 2];
+      2'd3:    reference_state = slip_state[12 +: 2];
+      default: reference_state = slip_state[0 +: 2];
+    endcase
+  end
+
+  always_comb begin
+    for (int v = 0; v < 4; v++)
+      votes[v] = 4'd0;
+    for (int k = 0; k < 8; k++) begin
+      logic [1:0] quarter;
+
+      quarter = p1_y[16*k+14 +: 2] + {1'b0, p1_y[16*k+13]} - slip_state[2*k +: 2] + reference_state;
+      for (int v = 0; v < 4; v++)
+        votes[v] = votes[v] + {3'd0, p1_enable[k/2] && quarter == 2'(v)};
+    end
+  end
+
+  always_comb begin
+    if (votes[0] >= votes[1] && votes[0] >= votes[2] && votes[0] >= votes[3])
+      agreed = 2'd0;
+    else if (votes[1] >= votes[2] && votes[1] >= votes[3])
+      agreed = 2'd1;
+    else if (votes[2] >= votes[3])
+      agreed = 2'd2;
+    else
+      agreed = 2'd3;
   end
 
   // ==========================================================================
@@ -139,26 +213,31 @@ module phase_model (
       for (genvar k = 0; k < 8; k++) begin : g_trace
         logic [7:0] trace_weight;
 
-        assign trace_weight = p1_weight[8*k +: 8];
+        assign trace_weight = normalized[8*k +: 8];
 
         for (genvar j = 0; j < 8; j++) begin : g_bit
-          assign row[8*j+k] = {10'd0, ~(trace_weight[j] & p1_x[16*k+13]), p1_x[16*k +: 13] & {13{trace_weight[j]}}} << j;
+          assign row[8*j+k] = {10'd0, ~(trace_weight[j] & p1_y[16*k+13]), p1_y[16*k +: 13] & {13{trace_weight[j]}}} << j;
         end
       end
 
-      assign row[64] = 24'h01_0000;
+      // The reference's slip state comes off the agreed quarter turn
+      assign row[64] = {2'd0 - reference_state, 22'h01_0000};
     end else begin : g_compress
-      localparam int INPUTS = rows_after(level - 1);
+      localparam int INPUTS = rows_into(level);
       localparam int GROUPS = INPUTS / 3;
 
       logic [23:0] source [INPUTS];
 
-      for (genvar r = 0; r < INPUTS; r++) begin : g_source
+      for (genvar r = 0; r < rows_after(level - 1); r++) begin : g_source
         if (level == SPLIT + 1) begin : g_registered
           assign source[r] = p2_row[24*r +: 24];
         end else begin : g_direct
           assign source[r] = g_level[level-1].row[r];
         end
+      end
+
+      if (level == JOIN) begin : g_join
+        assign source[INPUTS-1] = {agreed, 22'd0};
       end
 
       for (genvar g = 0; g < GROUPS; g++) begin : g_adder
@@ -190,24 +269,22 @@ module phase_model (
       p2_valid <= p1_valid;
   end
 
-  // Reference and x pass P2 inverted, so with QN-only flops they load the P1
-  // register's QN and the copy needs no inverters
+  // y passes P2 inverted, so with QN-only flops it loads the P1 register's
+  // QN and the copy needs no inverters
   always_ff @(posedge clk) begin
-    p2_reference_inverted <= ~p1_reference;
-    p2_x_inverted         <= ~p1_x;
-    p2_row                <= split_rows;
+    p2_y_inverted <= ~p1_y;
+    p2_row        <= split_rows;
   end
 
   // ==========================================================================
-  // P3 mean, residual and common phase
+  // P3 mean and residual
   // ==========================================================================
 
-  // The mean is bits 23:8 of the sum plus the carry out of its low byte. The
-  // new C and every x - mean take it in carry-save form.
+  // The mean is bits 23:8 of the sum plus the carry out of its low byte, and
+  // every y - mean takes it in carry-save form
   logic [23:0]  total_sum;
   logic [23:0]  total_carry;
   logic         low_carry;
-  logic [15:0]  common_next;
   logic [127:0] difference;
 
   assign total_sum   = g_level[LEVELS].row[0];
@@ -215,17 +292,12 @@ module phase_model (
   assign low_carry   = 1'(({1'b0, total_sum[7:0]} + {1'b0, total_carry[7:0]}) >> 8);
 
   always_comb begin
-    logic [15:0] a;
-    logic [15:0] b;
-    logic [15:0] c;
-
-    a           = ~p2_reference_inverted;
-    b           = total_sum[23:8];
-    c           = total_carry[23:8];
-    common_next = (a ^ b ^ c) + {((a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0])), low_carry};
-
     for (int k = 0; k < 8; k++) begin
-      a                      = ~p2_x_inverted[16*k +: 16];
+      logic [15:0] a;
+      logic [15:0] b;
+      logic [15:0] c;
+
+      a                      = ~p2_y_inverted[16*k +: 16];
       b                      = ~total_sum[23:8];
       c                      = ~total_carry[23:8];
       difference[16*k +: 16] = (a ^ b ^ c) + {((a[14:0] & b[14:0]) | (a[14:0] & c[14:0]) | (b[14:0] & c[14:0])), 1'b1} + {15'd0, ~low_carry};
@@ -246,18 +318,19 @@ module phase_model (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst)
-      common <= 16'd0;
-    else if (p2_valid)
-      common <= common_next;
-    else if (seed)
-      common <= {seed_phase, 6'd0};
-  end
+  // ==========================================================================
+  // P4 offset and slip state update
+  // ==========================================================================
 
-  // ==========================================================================
-  // P4 offset update
-  // ==========================================================================
+  // Quarter turn of each residual, rounded
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slip_state <= 16'd0;
+    end else if (residual_valid) begin
+      for (int k = 0; k < 8; k++)
+        slip_state[2*k +: 2] <= residual[10*k+8 +: 2] + {1'b0, residual[10*k+7]};
+    end
+  end
 
   // (e + 2^(ts-1)) >>> ts is taken as (e >>> ts) plus bit ts-1 of e, and
   // that bit becomes the carry-in of the offset adder

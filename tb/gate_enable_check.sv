@@ -22,6 +22,11 @@ module gate_enable_check (
   localparam int  BUS_QUIET  = 32;
   localparam int  SATURATED  = 255;
 
+  // The weight divider keeps phm open for up to 74 cycles after a write of
+  // CTRL or WEIGHT takes effect, which comes before the transfer ends, or a
+  // few cycles after it when an AHB reset cuts the transfer
+  localparam int  NORMALIZE_WINDOW = 74 + 16;
+
   typedef enum {REGION_CTL, REGION_PHM, REGION_VIT, REGION_SYM, REGION_NONE} region_t;
 
   region_t  region        = REGION_NONE;
@@ -31,6 +36,8 @@ module gate_enable_check (
   int       quiet_cycles  = 0;
   int       bus_events    = 0;
   int       bus_seen      = 0;
+  bit       weight_write  = 1'b0;
+  int       since_weight  = SATURATED;
 
   // ==========================================================================
   // Region from the instance path
@@ -71,6 +78,17 @@ module gate_enable_check (
       bus_events++;
   end
 
+  // A write of CTRL (0x010) or WEIGHT (0x020 to 0x03C), from its address
+  // phase to the end of its data phase
+  always @(posedge nenagh_csc.hclk) begin
+    if (!nenagh_csc.hresetn || nenagh_csc.hreadyout)
+      weight_write = 1'b0;
+    if (nenagh_csc.hresetn && nenagh_csc.hsel && nenagh_csc.htrans[1] && nenagh_csc.hready
+        && nenagh_csc.hwrite
+        && (nenagh_csc.haddr[11:2] == 10'h004 || nenagh_csc.haddr[11:5] == 7'h01))
+      weight_write = 1'b1;
+  end
+
   // ==========================================================================
   // Closing rule
   // ==========================================================================
@@ -83,8 +101,10 @@ module gate_enable_check (
     if (armed && nenagh_csc.in_ready && since_release >= STRETCH && enable) begin
       case (region)
         REGION_PHM:
-          if (!nenagh_csc.in_valid && idle_cycles >= PHM_WINDOW)
-            $error("phm gate open %0d cycles after the last word", idle_cycles);
+          if (!nenagh_csc.in_valid && idle_cycles >= PHM_WINDOW
+              && since_weight >= NORMALIZE_WINDOW)
+            $error("phm gate open %0d cycles after the last word and %0d after a weight write",
+                   idle_cycles, since_weight);
         REGION_VIT, REGION_SYM:
           if (idle_cycles >= OUT_WINDOW)
             $error("%s gate open %0d cycles after the last word",
@@ -111,6 +131,11 @@ module gate_enable_check (
       else if (idle_cycles < SATURATED)
         idle_cycles++;
     end
+
+    if (weight_write)
+      since_weight = 0;
+    else if (since_weight < SATURATED)
+      since_weight++;
 
     if (bus_events != bus_seen) begin
       bus_seen     = bus_events;

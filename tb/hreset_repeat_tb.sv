@@ -219,8 +219,8 @@ module hreset_repeat_tb;
     do begin
       @(posedge hclk);
       edges++;
-      if (edges >= 5 && hreadyout !== 1'b1)
-        fail("hreadyout low during hresetn");
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("hreadyout %b hresp %b at edge %0d of hresetn", hreadyout, hresp, edges));
     end while ($realtime + HCLK_SKEW - reset_fall < cycles * HCLK_PERIOD);
     #(HCLK_SKEW);
     hresetn = 1'b1;
