@@ -6,6 +6,7 @@ SHELL          := /bin/bash
 SMOOTHER_TAPS  ?= 8
 THREADS        ?= 8
 SIGNOFF_CFG    := signoff/nenagh_csc.toml
+LAYOUT_CFG     := signoff/nenagh_csc_1_3.toml
 
 .PHONY: all test bench mutants coverage early check ci signoff model
 
@@ -51,14 +52,16 @@ shift-clocks:
 	openroad -no_init -exit scripts/shift_clocks.tcl
 
 # ---------------------------------------------------------------- sign-off
-# The whole run rebuilds the flow to GDS, runs every check of the sign-off
+# The block is laid out from revision 1.3. The whole run rebuilds the flow to
+# GDS with the ECO and power recovery stages, runs every check of the sign-off
 # command on it, then the project's own checks on the routed database.
-FINAL_ODB := build/flow/results/asap7/nenagh_csc/base/7_eco.odb
+FINAL_ODB   := build/flow/results/asap7/nenagh_csc/pwr/7_pwr.odb
+DESIGN_JSON ?= design_1_3.json
 
 .PHONY: signoff own-checks
 
-signoff: eco
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) --record
+signoff: power-eco
+	signoff run $(LAYOUT_CFG) -j $(THREADS) --record
 	$(MAKE) own-checks
 
 own-checks:
@@ -66,17 +69,3 @@ own-checks:
 	ODB=$(FINAL_ODB) openroad -no_init -exit scripts/shift_clocks.tcl
 	SCAN_INPUT=$(FINAL_ODB) scripts/scan_shift.sh
 	DESIGN_JSON=$(DESIGN_JSON) scripts/xcheck.sh
-
-# Revision 1.3: the metal-only change on the base's routed block, its whole
-# sign-off run and the own checks on it.
-FINAL_ODB_1_3 := build/flow/results/asap7/nenagh_csc/rev_1_3/8_metal.odb
-DESIGN_JSON   ?= design.json
-
-.PHONY: signoff-1-3
-signoff-1-3: metal-eco
-	signoff run signoff/nenagh_csc_1_3.toml -j $(THREADS) --record
-	$(MAKE) own-checks FINAL_ODB=$(FINAL_ODB_1_3) DESIGN_JSON=design_1_3.json
-
-.PHONY: handoff-1-3
-handoff-1-3:
-	$(MAKE) handoff ODB=$(FINAL_ODB_1_3) HANDOFF=build/handoff_1_3

@@ -41,6 +41,23 @@ proc ::clock_plan::place {inst x y} {
   set site_width [[$best getSite] getWidth]
   lassign [$best getOrigin] row_x row_y
   set snapped_x [expr {$row_x + round(($px - $row_x) / double($site_width)) * $site_width}]
+
+  # A tap cell under the point pushes the cell east of it, since the
+  # placer cannot move a FIRM cell off a fixed one
+  set width [[$inst getMaster] getWidth]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] getType] ne "CORE_WELLTAP"} continue
+      set box [$other getBBox]
+      if {[$box yMin] != $row_y} continue
+      if {[$box xMax] <= $snapped_x || [$box xMin] >= $snapped_x + $width} continue
+      set snapped_x [expr {$row_x + int(ceil(([$box xMax] - $row_x) / double($site_width))) * $site_width}]
+      set moved 1
+    }
+  }
+
   $inst setOrient [$best getOrient]
   $inst setLocation $snapped_x $row_y
   $inst setPlacementStatus FIRM

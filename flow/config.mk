@@ -11,9 +11,9 @@ export DESIGN_NAME     = nenagh_csc
 export DESIGN_NICKNAME = nenagh_csc
 export NUM_CORES       = 8
 
-# DESIGN_JSON chooses the revision: design.json for the base, design_1_3.json
-# for revision 1.3, whose netlist the metal-only change is proved against.
-DESIGN_JSON ?= design.json
+# DESIGN_JSON chooses the revision. The block is laid out from revision 1.3
+# (design_1_3.json), and design.json gives the base's netlist.
+DESIGN_JSON ?= design_1_3.json
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(DESIGN_JSON)))
 export SDC_FILE      = $(PROJECT_DIR)/constraints/func.sdc
 

@@ -25,11 +25,11 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # This file itself is left out: only its cell lists reach the tools, and they
 # are keyed as text. flow/backend.mk holds the settings from the clock tree
 # on, so it is keyed into those stages alone and never reruns synthesis.
-FLOW_RTL := $(shell cd $(FLOW_PROJECT) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_RTL := $(shell cd $(FLOW_PROJECT) && python3 -c 'import json; print(" ".join(json.load(open("design_1_3.json"))["files"]))')
 
 flow_key = $(shell cd $(FLOW_PROJECT) && (echo '$(1)'; sha256sum $(2)) | sha256sum | cut -c1-16)
 
-FLOW_SYNTH_KEY     := $(call flow_key,$(shell yosys -V) $(FLOW_SYNTH_DONT_USE),design.json $(FLOW_RTL) constraints/func.sdc flow/config.mk)
+FLOW_SYNTH_KEY     := $(call flow_key,$(shell yosys -V) $(FLOW_SYNTH_DONT_USE),design_1_3.json $(FLOW_RTL) constraints/func.sdc flow/config.mk)
 FLOW_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SYNTH_KEY) $(shell openroad -version) $(FLOW_DONT_USE),flow/macro_place.tcl flow/pin_place.tcl flow/power_grid.tcl flow/scan_swap.tcl)
 FLOW_PLACE_KEY     := $(call flow_key,$(FLOW_FLOORPLAN_KEY),flow/placement.tcl flow/port_registers.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
 FLOW_CTS_KEY       := $(call flow_key,$(FLOW_PLACE_KEY),flow/backend.mk flow/clock_trunk.tcl flow/clock_balance.tcl)
@@ -80,49 +80,15 @@ gds: final
 eco: gds
 	$(call flow_stage,eco,$(FLOW_ECO_KEY),RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco do-klayout_tech do-klayout run,$(FLOW_DONT_USE),7_eco.gds)
 
-# ---------------------------------------------------------------- revision 1.3
-# Revision 1.3 is synthesized from design_1_3.json into the rev_1_3 variant,
-# only for the equivalence proof, and built on the routed base by the
-# metal-only change, which writes 8_metal.odb, .def, .spef and .gds there.
-FLOW_RESULTS_1_3 := $(FLOW_WORK)/results/asap7/nenagh_csc/rev_1_3
-FLOW_ORFS_1_3     = $(FLOW_ORFS) FLOW_VARIANT=rev_1_3 DESIGN_JSON=design_1_3.json
-
-FLOW_RTL_1_3          := $(shell cd $(FLOW_PROJECT) && python3 -c 'import json; print(" ".join(json.load(open("design_1_3.json"))["files"]))')
-FLOW_SYNTH_1_3_KEY    := $(call flow_key,$(shell yosys -V) $(FLOW_SYNTH_DONT_USE),design_1_3.json $(FLOW_RTL_1_3) constraints/func.sdc flow/config.mk)
-FLOW_METAL_ECO_KEY    := $(call flow_key,$(FLOW_ECO_KEY) $(FLOW_SYNTH_1_3_KEY),flow/metal_eco.tcl)
-
-.PHONY: synth-1-3 metal-eco
-
-synth-1-3:
-	@if [ "$$(cat $(FLOW_KEYS)/synth_1_3 2>/dev/null)" = "$(FLOW_SYNTH_1_3_KEY)" ] && [ -f $(FLOW_RESULTS_1_3)/1_2_yosys.v ]; then \
-	  echo "synth-1-3: up to date ($(FLOW_SYNTH_1_3_KEY))"; \
-	else \
-	  rm -f $(FLOW_KEYS)/synth_1_3 && \
-	  $(FLOW_ORFS_1_3) DONT_USE_CELLS='$(FLOW_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth && \
-	  mkdir -p $(FLOW_KEYS) && echo $(FLOW_SYNTH_1_3_KEY) > $(FLOW_KEYS)/synth_1_3; \
-	fi
-
-metal-eco: eco synth-1-3
-	@if [ "$$(cat $(FLOW_KEYS)/metal_eco 2>/dev/null)" = "$(FLOW_METAL_ECO_KEY)" ] && [ -f $(FLOW_RESULTS_1_3)/8_metal.gds ]; then \
-	  echo "metal-eco: up to date ($(FLOW_METAL_ECO_KEY))"; \
-	else \
-	  rm -f $(FLOW_KEYS)/metal_eco && \
-	  scripts/base_check.sh $(FLOW_RESULTS)/7_eco.def flow/base_1_2.md5 && \
-	  $(FLOW_ORFS_1_3) DONT_USE_CELLS='$(FLOW_DONT_USE)' BASE_RESULTS=$(FLOW_RESULTS) \
-	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=8_metal do-klayout_tech do-klayout run && \
-	  mkdir -p $(FLOW_KEYS) && echo $(FLOW_METAL_ECO_KEY) > $(FLOW_KEYS)/metal_eco; \
-	fi
-
 # ---------------------------------------------------------------- power recovery
-# Opt-in, outside the release chain: scan flops with slack move from LVT to
-# RVT on the routed base (flow/power_recovery.tcl), in the pwr variant, which
-# then holds 7_pwr.odb, .def, .spef, .gds and the base's netlist. A release
-# that took it would change the base's DEF and with it the metal-only
-# change's base check (flow/base_1_2.md5).
+# Scan flops with slack move from LVT to RVT on the routed block
+# (flow/power_recovery.tcl), in the pwr variant, which then holds 7_pwr.odb,
+# .def, .spef, .gds and the synthesized netlist. It is the last stage, and
+# sign-off judges its database.
 FLOW_RESULTS_PWR := $(FLOW_WORK)/results/asap7/nenagh_csc/pwr
 FLOW_POWER_KEY   := $(call flow_key,$(FLOW_ECO_KEY),flow/power_recovery.tcl flow/power_query.tcl)
 
-.PHONY: power-eco signoff-power
+.PHONY: power-eco
 
 power-eco: eco
 	@if [ "$$(cat $(FLOW_KEYS)/power_eco 2>/dev/null)" = "$(FLOW_POWER_KEY)" ] && [ -f $(FLOW_RESULTS_PWR)/7_pwr.gds ]; then \
@@ -133,9 +99,3 @@ power-eco: eco
 	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/power_recovery.tcl RUN_LOG_NAME_STEM=7_pwr do-klayout_tech do-klayout run && \
 	  mkdir -p $(FLOW_KEYS) && echo $(FLOW_POWER_KEY) > $(FLOW_KEYS)/power_eco; \
 	fi
-
-# The whole sign-off run of the base configuration on 7_pwr, in a folder of
-# its own and without --record, then the own checks on it.
-signoff-power: power-eco
-	signoff run $(SIGNOFF_CFG) -j $(THREADS) -D results=$(FLOW_RESULTS_PWR) -D stage=7_pwr --out build/signoff/power
-	$(MAKE) own-checks FINAL_ODB=$(FLOW_RESULTS_PWR)/7_pwr.odb

@@ -44,7 +44,7 @@ step "flow through global placement" make place THREADS="$threads"
 
 placed=build/flow/results/asap7/nenagh_csc/base/3_3_place_gp.odb
 step "sign-off early on the placed database" \
-  signoff run signoff/nenagh_csc.toml -j "$threads" --early "$placed" --out build/signoff/ci_early
+  signoff run signoff/nenagh_csc_1_3.toml -j "$threads" --early "$placed" --out build/signoff/ci_early
 
 step "floorplan and scan targets" make check-floorplan
 

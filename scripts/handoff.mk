@@ -2,7 +2,7 @@
 # handoff.mk  Hand-off views of the routed block
 # ============================================================================
 
-ODB             ?= build/flow/results/asap7/nenagh_csc/base/7_eco.odb
+ODB             ?= build/flow/results/asap7/nenagh_csc/pwr/7_pwr.odb
 HANDOFF         ?= build/handoff
 HANDOFF_JOBS    ?= 2
 HANDOFF_THREADS ?= 2

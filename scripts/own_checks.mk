@@ -3,15 +3,15 @@
 # ============================================================================
 
 # ODB names the database, SPEF its extracted parasitics. The flow writes the
-# SPEF beside 7_eco.odb, and a database without one is estimated.
-ODB       ?= build/flow/results/asap7/nenagh_csc/base/7_eco.odb
+# SPEF beside 7_eco.odb and 7_pwr.odb, and a database without one is estimated.
+ODB       ?= build/flow/results/asap7/nenagh_csc/pwr/7_pwr.odb
 SPEF      ?= $(wildcard $(basename $(ODB)).spef)
 SPEF_FAST ?=
 
 OWN_CHECK = ODB=$(ODB) SPEF=$(SPEF) SPEF_FAST=$(SPEF_FAST) \
             openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: clock-report vt-share trunk-check trunk-plan spare-check base-check
+.PHONY: clock-report vt-share trunk-check trunk-plan spare-check
 
 clock-report:
 	$(OWN_CHECK) scripts/clock_report.tcl
@@ -21,11 +21,6 @@ vt-share:
 
 spare-check:
 	ODB=$(ODB) openroad -no_init -exit scripts/spare_check.tcl
-
-# The routed base against release 1.2's (the base of revision 1.3).
-BASE_DEF ?= build/flow/results/asap7/nenagh_csc/base/7_eco.def
-base-check:
-	scripts/base_check.sh $(BASE_DEF) flow/base_1_2.md5
 
 trunk-check:
 	PLAN=check $(OWN_CHECK) scripts/clock_report.tcl

@@ -95,11 +95,3 @@ build   = "env ODB=build/flow/results/asap7/nenagh_csc/base/7_eco.odb openroad -
 command = "make spare-check"
 says    = "FAIL  reach"
 needs   = ["build/flow/results/asap7/nenagh_csc/base/7_eco.odb"]
-
-# ---------------------------------------------------------------- base of revision 1.3
-[[fault]]
-name    = "base_def_changed"
-build   = "sh -c 'echo >> build/flow/results/asap7/nenagh_csc/base/7_eco.def'"
-command = "make base-check"
-says    = "BASE CHECK FAIL"
-needs   = ["build/flow/results/asap7/nenagh_csc/base/7_eco.def"]

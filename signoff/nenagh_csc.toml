@@ -7,8 +7,10 @@ design   = "design.json"
 patience = 4
 
 # ---------------------------------------------------------------- files
-# stage names the database under judgement. The routed one after the ECO is
-# the default, and -D stage=3_place judges the placed one before routing.
+# This configuration judges the base RTL's function (lock, design, bench,
+# coverage, mutants). The block is laid out from revision 1.3, so its layout
+# is judged by signoff/nenagh_csc_1_3.toml, and the files below, the flow's
+# databases, hold revision 1.3's netlist.
 [vars]
 results = "build/flow/results/asap7/nenagh_csc/base"
 stage   = "7_eco"

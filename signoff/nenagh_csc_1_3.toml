@@ -1,16 +1,18 @@
 # ============================================================================
-# nenagh_csc_1_3.toml  Sign-off configuration of revision 1.3
+# nenagh_csc_1_3.toml  Sign-off configuration of the laid-out block
 # ============================================================================
 
-include  = ["signoff/nenagh_csc.limits.toml", "signoff/nenagh_csc_common.toml"]
+include  = ["signoff/nenagh_csc.limits.toml", "signoff/nenagh_csc_common.toml", "signoff/faults.toml"]
 design   = "design_1_3.json"
 patience = 4
 
 # ---------------------------------------------------------------- files
+# The block is laid out from revision 1.3, and the database after power
+# recovery is the default. -D results=... -D stage=7_eco judges the one
+# before it, and -D stage=3_place with the base results the placed one.
 [vars]
-base    = "build/flow/results/asap7/nenagh_csc/base"
-results = "build/flow/results/asap7/nenagh_csc/rev_1_3"
-stage   = "8_metal"
+results = "build/flow/results/asap7/nenagh_csc/pwr"
+stage   = "7_pwr"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -20,11 +22,3 @@ gds   = "$results/$stage.gds"
 # ---------------------------------------------------------------- power
 [power]
 workload = "test=workload,revision=1.3"
-
-# ---------------------------------------------------------------- frozen base
-# Revision 1.3 is a metal-only change on release 1.2's routed block.
-[frozen]
-start  = "$base/7_eco.odb"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["V5", "M6", "V6", "M7"]
-reason = "metal-only change: spare cells and wiring on M1 to M5; the nets with wires on M6 or M7 are held as FIXED wiring while the router runs (doc/metal_eco.rst, section 6)"
