@@ -9,6 +9,13 @@ Metal-only change of revision 1.3
 1 Change
 ========
 
+This change built release 1.3 (commit f99f68c, run 032). The block has
+since been laid out from revision 1.3's RTL in a run of its own, so the
+change's scripts (flow/metal_eco.tcl, scripts/base_check.sh,
+flow/base_1_2.md5) stay in the tree outside the build and CI, and ``make
+metal-eco``, ``make base-check`` and ``make signoff-1-3`` run them at
+f99f68c. The rest of this note describes the change as it ran there.
+
 Revision 1.3 changes two things against the base (specification, sections
 8.3 and 13). SLIP_CAPTURE k keeps the first slip of trace k until that
 trace's next clear, and the ID register's version field reads 0x02. It is
