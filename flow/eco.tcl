@@ -410,7 +410,15 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A site of padding on each side keeps a new cell from abutting one whose pin
+# then has no access point left (DRT-1231 on a smoother cell in run 034).
+if {[llength $touched]} {
+  set_placement_padding -instances [get_cells $touched] -left 1 -right 1
+}
 detailed_placement
+if {[llength $touched]} {
+  set_placement_padding -instances [get_cells $touched] -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -435,6 +443,35 @@ foreach net $even_width_nets {
 dict for {name net} $merged_nets {
   dict set rerouted $name $net
 }
+
+# The nets of every cell within 1.5 um of a touched one in its row are
+# rerouted too, so that their pins find access around the new cells.
+set reach [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+set touched_boxes {}
+foreach name $touched {
+  set box [[$block findInst $name] getBBox]
+  lappend touched_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  foreach touched_box $touched_boxes {
+    lassign $touched_box x0 y0 x1 y1
+    if {[$box yMin] > $y1 || [$box yMax] < $y0} continue
+    if {[$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getSigType] in {POWER GROUND}} continue
+      dict set rerouted [$net getName] $net
+    }
+    incr neighbours
+    break
+  }
+}
+utl::info FLW 989 "$neighbours cells beside the touched ones have their nets rerouted"
+
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -443,8 +480,46 @@ dict for {name net} $rerouted {
 }
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/${block_name}_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+# An untouched pin can still find no access point among the wires left in
+# place (DRT-1231). The pins named in the log then have the wires of every
+# net within 2 um of their cell destroyed, and the router runs again.
+set log_file [file join $::env(LOG_DIR) 7_eco.log]
+set reach [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/${block_name}_drc.rpt \
+                 -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  set channel [open $log_file]
+  set pins {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]] {
+    lappend pins $pin
+  }
+  close $channel
+  set pins [lsort -unique $pins]
+  if {$attempt > 3 || ![llength $pins]} {
+    error $message
+  }
+  foreach pin $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "$message: no cell for $pin"
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+      if {[$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK"} continue
+        odb::dbWire_destroy [$net getWire]
+        utl::info FLW 979 "attempt $attempt: rerouting [$net getName] beside $pin"
+      }
+    }
+  }
+}
 
 # ---------------------------------------------------------------- finishing
 filler_placement $::env(FILL_CELLS)

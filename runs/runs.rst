@@ -68,6 +68,9 @@ Run  Change                                Stage         WNS     TNS      Hold  
 032  release 1.3, f99f68c, SIGNOFF PASS    sign-off      +28.1   0        +10.3  0            0    13,453
 033  6,233 scan flops to RVT (power)       sign-off      +25.3   0        +15.9  0            0    13,453
 033  1.3 change on 7_pwr (slack only)      sign-off      -24.0   -190     +15.9  0            \-   13,453
+034  mends, first RTL (reference adder)    placement     -127.3  -6,753   +21.3  \-           \-   \-
+034  mends, x_k first, one-hot reference   placement     -3.6    -8       +20.9  \-           \-   \-
+034  mends, 6_final                        routed        +17.1   0        +14.0  0            0    13,445
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

@@ -19,6 +19,57 @@ drop map of the same run is doc/images/ir-vdd.png.
 
 ## Status
 
+### Current work: phase model and AHB reset mends, new layout
+
+Three faults of releases 1.2 and 1.3 are mended in the RTL that both
+revisions share (commit 2df381b), with the specification, the reference
+model, its cases and the bench brought into line:
+
+- The common phase is a weighted mean for every setting of WEIGHT and
+  CARRIER_EN. A sequential divider scales the enabled weights to a sum of
+  256 after each write of CTRL or WEIGHT (specification 4.5). Before, the
+  weighted sum was divided by 256 whatever the weights.
+- A common move of any size between two accepted words is followed. Each
+  word is taken against its reference trace, and the quarter turn is the one
+  most enabled traces agree on, each less its own slip state (specification
+  4.2 to 4.4). Before, a move of 128 to 384 LSB across a gap made every trace
+  slip.
+- hreadyout is high and hresp OKAY while the hresetn port is low (interface
+  5.2). Before, hreadyout could stay low up to the third hclk edge of the
+  reset.
+
+The bench runs `weights`, `common_jump` and `hreset_wait` fail on the
+previous RTL (d423c60) and pass on this one, in both revisions. The bench,
+coverage (lines 100%, branches 186 of 187) and mutant checks pass
+(mutants 30 of 30 and 19 of 20). One control mutant survives,
+weight_normalizer.sv line 58 (the step counter loaded with 2 on a restart):
+it changes only the normalized weight of trace 0, which no word uses while
+trace 0 is the reference and which is cleared while carrier 0 is disabled,
+and it makes the other weights land two cycles early within a pass, which
+the bench cannot see without a cycle-exact model of the pass. It is listed
+in signoff/pending.
+
+The block is now laid out from revision 1.3's RTL in one run (`make
+signoff`: the flow, the ECO stage, the power recovery stage of run 033 and
+the whole sign-off run of signoff/nenagh_csc_1_3.toml on its 7_pwr
+database). The metal-only change that built release 1.3 is no longer part
+of the build: flow/metal_eco.tcl, scripts/base_check.sh and
+flow/base_1_2.md5 stay in the tree, and `make metal-eco`, `make base-check`
+and `make signoff-1-3` run them at commit f99f68c (doc/metal_eco.rst).
+
+Run 034 (runs/034-phase-model-mends.rst) is the first layout of the mended
+RTL, in development. Its routed block before the ECO stage (6_final) reads,
+by the flow's own report: setup +17.1 ps and hold +14.0 ps, standard-cell
+area 9,624.2 um2 without the spares (target 9,650 um2), and 5,981 hold
+cells (target 5,500, so missed by 481 before the ECO stage's recovery). The
+ECO stage stopped three times with DRT-1231 on one untouched smoother pin,
+and the stage now reroutes the wires beside such a pin and routes again
+(runs/034, section 3). Which of the figures below the new layout meets is
+open until its whole sign-off run ends; the release figures in the tables
+are those of releases 1.0 to 1.3, built from the RTL before the mends.
+
+### Releases 1.0 to 1.2
+
 Release 1.0 is signed off (run 023, commit 205566e), and release 1.1 at
 commit d6ef646 (run 026): each whole sign-off run and each run with the
 release bars (`--release`) ended in SIGNOFF PASS.
@@ -149,14 +200,16 @@ rebuilt 1.2 base gave run 030's figures.
 
 The project's sign-off is the `signoff` command, which the project needs
 installed and does not contain. Only a whole run that ends in SIGNOFF PASS
-is signed off. signoff/nenagh_csc.toml is its configuration,
+is signed off. signoff/nenagh_csc_1_3.toml is its configuration for the
+laid-out block, signoff/nenagh_csc.toml for the base RTL's function (lock,
+design, bench, coverage, mutants),
 signoff/nenagh_csc.limits.toml the locked limits of the specification,
 signoff/faults.toml one planted fault for each of the project's own checks,
 and signoff/pending lists what stays open, with its reason. The own checks
 under scripts/ judge what the command does not (clock insertion and skew by
 region, gated share, gate enables, SLVT share, port-register distance, trunk
 plan and layers, scan shift, scan clocks, four-state reset, floorplan,
-spare cells, the base of revision 1.3), and
+spare cells), and
 each is seen to fail on a bad input in the faults check.
 
 ## Layout of the repository
@@ -193,18 +246,15 @@ when they are missing.
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, keyed on the content of their inputs |
 | `make cts`, `make route`, `make final`, `make gds`, `make eco` | later flow stages and the scripted ECO, keyed the same way |
 | `make check-floorplan` | floorplan, pin and scan targets on the placed database |
-| `make signoff` | the flow to GDS and the ECO, the whole sign-off run with `--record`, and the own checks |
+| `make signoff` | the flow to GDS from revision 1.3's RTL, the ECO and power recovery stages, the whole sign-off run of signoff/nenagh_csc_1_3.toml with `--record`, and the own checks |
 | `make own-checks` | clock report, SLVT share, trunk check, port distance, scan clocks, scan shift and four-state reset on the routed database |
 | `make trunk-plan` | writes doc/trunk_plan.rst from the routed database |
 | `make ir-map` | draws doc/images/ir-vdd.png from the last whole sign-off run |
 | `make handoff` | hand-off views into build/handoff, each checked (below) |
-| `make synth-1-3`, `make metal-eco` | revision 1.3's own synthesis (for the equivalence proof) and its metal-only change on the routed base, into the rev_1_3 results |
-| `make signoff-1-3`, `make handoff-1-3` | the whole 1.3 sign-off run (signoff/nenagh_csc_1_3.toml) and own checks, and its hand-off views in build/handoff_1_3 |
 | `make spare-check` | spare cell content, regions and reach on a database |
-| `make base-check` | the routed base's 7_eco.def against release 1.2's MD5 sum (also the first step of `make metal-eco`) |
-| `make power-eco`, `make signoff-power` | development only, in no release: scan flops with slack moved from LVT to RVT on the routed base (pwr results), and the whole sign-off run and own checks on it (runs/033) |
+| `make power-eco` | scan flops with slack moved from LVT to RVT on the routed block (pwr results, 7_pwr), the last stage before sign-off (runs/033) |
 
-`make handoff` builds, from the routed database after the ECO stage:
+`make handoff` builds, from the routed database after the power recovery stage (7_pwr):
 
 | View | File in build/handoff |
 |---|---|
