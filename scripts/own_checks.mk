@@ -32,4 +32,4 @@ trunk-plan:
 # Draws the VDD drop map of the last whole sign-off run into doc/images.
 .PHONY: ir-map
 ir-map:
-	python3 scripts/ir_map.py build/signoff/nenagh_csc/ir/VDD.voltage.csv 0.63 2 doc/images/ir-vdd.png
+	python3 scripts/ir_map.py build/signoff/nenagh_csc_1_3/ir/VDD.voltage.csv 0.63 2 doc/images/ir-vdd.png
