@@ -93,18 +93,22 @@ SS, with 2 mW per register file beyond its Liberty view. The block's figures
 and the share that they leave to the chip's grid are given in the following
 table.
 
-==================================  ===============  ===============
-Figure                              VDD              VSS
-==================================  ===============  ===============
-block drop (run 022)                1.10% (6.9 mV)   1.08% (6.8 mV)
-left to the chip's grid (run 022)   0.90% (5.7 mV)   0.92% (5.8 mV)
-==================================  ===============  ===============
+==========================================  ===============  ===============
+Figure                                      VDD              VSS
+==========================================  ===============  ===============
+block drop, release 1.3 (run 032)           1.33% (8.4 mV)   1.08% (6.8 mV)
+left to the chip's grid, release 1.3        0.67% (4.2 mV)   0.92% (5.8 mV)
+block drop, mended layout (run 034)         1.10% (6.9 mV)   1.08% (6.8 mV)
+left to the chip's grid, run 034            0.90% (5.7 mV)   0.92% (5.8 mV)
+==========================================  ===============  ===============
 
-The worst points of run 022 are the east survivor pair, g_survivor[2] on
-VDD at (121.36, 113.33) um and g_survivor[3] on VSS at (121.36, 83.33) um.
-The chip's grid must hold its drop at the M7 straps, with all four copies
-drawing the current of section 8, within the share that the block leaves.
-The drop map of run 022 is doc/images/ir-vdd.png.
+A chip grid must be sized to the share of the block it carries, so with
+release 1.2 or 1.3 the VDD share is 4.2 mV. The worst points of run 034 are
+the east survivor pair, g_survivor[2] on VDD at (121.36, 113.33) um and
+g_survivor[3] on VSS at (121.36, 83.33) um. The worst points of run 032 were
+not kept. The chip's grid must hold its drop at the M7 straps, with all four
+copies drawing the current of section 8, within the share that the block
+leaves. The drop map of run 034 is doc/images/ir-vdd.png.
 
 4 Clocks
 ========

@@ -63,49 +63,96 @@ bench passes on them.
 3 The ECO stage and DRT-1231
 ============================
 
-On the routed block of this run the ECO stage's detailed route stopped in
-its first pass with DRT-1231 (pin access) on
-u_datapath/u_smoother/g_lane[5].u_lane/_3658_/A, a cell the ECO does not
-touch, beside the scan enable leaf that the stage splits for slew. Rerouting
-the nets of the cells beside each touched one, and a site of padding for the
-new cells, did not clear it. flow/eco.tcl now catches the error, reads the
-pins named in its log, destroys the wires of every net within 2 um of their
-cells (clock nets aside) and routes again, at most three times.
-
-4 Figures so far
-================
-
-``make signoff`` at 8 threads in the development tree of commits 2df381b to
-d1584ce, with an empty build folder (the machine's caches were gone), from
-02:32 UTC. Synthesis to the routed block (6_final) took about an hour.
-The flow's own report on 6_final (reports/.../6_nenagh_slack.rpt, both
-corners in one session) and scripts/cell_area.tcl read:
+On the routed block of this run the ECO stage's detailed route stopped with
+DRT-1231 (no access point) on u_datapath/u_smoother/g_lane[5].u_lane/_3658_/A,
+a cell that the stage does not touch, near the scan enable leaf that it
+splits for slew. Rerouting the nets of the cells beside each touched one,
+and a site of padding for the new cells, did not clear it (three stops, one
+of them a fault in the first retry's parsing of the pin name). flow/eco.tcl
+now catches the error, reads the pins that the log names, destroys the
+wires of every net within 2 um of their cells (clock nets aside) and routes
+again, at most three times. One retry, with 176 nets, routed through, but
+the router ended its 64 passes with 48 violations of its own:
 
 ::
 
-  worst slack max 17.1
-  worst slack min 14.0
-  CORE                   72421 cells     9584.1 um2
-  CORE_TIEHIGH             916 cells       40.1 um2
-  hold-named or HB cells: 5981
-  spare                    800 cells       75.1 um2
+  Viol/Layer          M1     M2     M3     M4
+  Metal Spacing        8     30      4      0
+  Recheck              1      1      0      0
+  Short                0      0      0      1
+  eolKeepOut           0      0      3      0
+
+42 of them put a trunk or upper clock net (clknet_0_clk_phm,
+clock_bus_root_out, clock_free_vit_out and others) beside VDD or VSS on M2.
+The first pass had 49 of the same kinds before any retry. Sign-off's DRC
+deck reported none of them (drc 3 of 3 passed on the windows it ran), and
+routing passed 6 of 6, with the note that nets with a non-default rule are
+held to the LEF's spacing. Why the router flags clock wires that it did not
+touch was not traced.
+
+4 Figures
+=========
+
+``make signoff`` at 8 threads in the development tree of commits 2df381b to
+9e699dc, with an empty build folder (the machine's caches were gone): the
+flow from 02:32 UTC, the ECO stage's last attempt from 05:22, the power
+recovery stage (6,260 scan flops to RVT, worst flop-pin setup after it
+16.4 ps) and the whole sign-off run from about 06:14 to 06:40 UTC:
+
+::
+
+  figures: ... synth_cells=66454 ... cell_area_um2=9688.3 wire_length_um=4.175e+05 power_mw=118.92 period_ns=1 setup_slack_ns=0.016394 hold_slack_ns=0.019011 ...
+  SIGNOFF FAIL nenagh_csc_1_3 (not signed off): 26 passed; failed: sdc, constrained, faults
+
+scripts/cell_area.tcl on 7_pwr reads CORE 9,573.1 um2, tie cells 40.1 um2,
+spares 75.1 um2 and 5,795 hold cells.
 
 ==========================================  =====================  =====================
-Figure                                      Release 1.2 (run 030)  Run 034, 6_final
+Figure (sign-off at SS unless stated)       Release 1.2 (run 030)  Run 034, 7_pwr
 ==========================================  =====================  =====================
-setup WNS at SS                             +28.2 ps (6_final)     +17.1 ps
-hold WNS                                    +10.3 ps (6_final)     +14.0 ps
-standard-cell area without spares           9,632.2 um2 (7_eco)    9,624.2 um2
-hold cells                                  5,289 (7_eco)          5,981 (186 to go)
-global route overflow                       0                      0
-detailed route violations                   0                      0
+setup WNS                                   +28.1 ps               +16.4 ps
+hold WNS                                    +10.3 ps (FF)          +19.0 ps
+power, sustained workload                   119.67 mW              118.92 mW
+standard-cell area without spares           9,632.2 um2            9,613.2 um2
+hold cells                                  5,289                  5,795
+static drop, VDD / VSS                      1.33% / 1.08%          1.10% / 1.08%
+core_clk insertion / skew (own check)       311.7 / 76.2 ps        325.1 / 80.7 ps
+synthesized cells (sign-off size)           66,122                 66,454
 ==========================================  =====================  =====================
 
-The synthesized netlist is 12,242.5 um2 against 12,297.9 um2 for the RTL
-before the mends (both synthesized from revision 1.3 on this machine), the
-weight normalizer taking 101.5 um2 of it.
+The power target of release 1.2 (at most 119.495 mW) and the area target are
+met on this block, the hold cell target (5,500) and the skew limit (80 ps)
+are not.
 
-Not yet run or read: the ECO stage on this block (section 3), the power
-recovery stage, the whole sign-off run, the own checks, the hand-off views
-and the static drop map. The hold cell count is over its target of 5,500
-before the ECO stage's recovery, and its cause is not yet traced.
+5 What sign-off failed
+======================
+
+::
+
+  FAIL  constrained  18 of 19 items passed
+        fail port_hold: 1 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): hresetn
+  FAIL  sdc          22 of 23 items passed
+        fail input_delay/func: hresetn: [0, 0] ns against the mean clock arrival at SS (min at most 0, max at least 1)
+  FAIL  faults       4 of 11 items passed
+        fail viterbi_slvt: the command exited with 0 and did not print 'FAIL  slvt_share'
+        error clock_buffer_unfixed: the command fails without the fault: ... clock-report ...
+
+The first two come from constraints/func.sdc's handling of the new path
+from hresetn to hreadyout and hresp. It was timed as a bus input to a bus
+output, so hresetn became a clocked port with a zero input delay and its
+hold cut. A set_max_delay from hresetn to the two ports, as the checks ask
+of an asynchronous input, counts the ports' 1.0 ns output delay into the
+bound (OpenSTA on 7_pwr: arrival 229.4 ps against a required time of 0 at
+set_max_delay 1000), so within the lock's longest bound of 1.0 ns it cannot
+be met. That is open.
+
+The faults check failed for two causes. Its planted faults damaged copies
+of 7_eco.odb while the own checks now read 7_pwr.odb, so four faults went
+unseen: signoff/faults.toml now names 7_pwr. And the clock report and trunk
+check failed on the clean database: the trunk plan was the previous
+layout's, now rewritten from this run (``make trunk-plan``, doc/trunk_plan.rst,
+``make trunk-check`` then passes with 0 differences), and the skew over all
+core_clk sinks reads 80.7 ps against the 80 ps limit, which is open. The
+own checks after the sign-off run did not run, because make stopped at its
+failure. Not rerun after these changes: the faults check and the own checks
+on 7_pwr.

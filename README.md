@@ -14,8 +14,9 @@ smoother coefficients and slip counters.
 
 The picture shows the routed block of run 030 (release 1.2): 191.7 by 128.5 um, the
 eight symbol memories in three columns in the east third and the survivor
-and trace-store memories in two facing columns in the middle. The static
-drop map of the same run is doc/images/ir-vdd.png.
+and trace-store memories in two facing columns in the middle. The mended
+layout of run 034 is doc/images/routed-034.png, and its static drop map
+doc/images/ir-vdd.png.
 
 ## Status
 
@@ -58,15 +59,36 @@ flow/base_1_2.md5 stay in the tree, and `make metal-eco`, `make base-check`
 and `make signoff-1-3` run them at commit f99f68c (doc/metal_eco.rst).
 
 Run 034 (runs/034-phase-model-mends.rst) is the first layout of the mended
-RTL, in development. Its routed block before the ECO stage (6_final) reads,
-by the flow's own report: setup +17.1 ps and hold +14.0 ps, standard-cell
-area 9,624.2 um2 without the spares (target 9,650 um2), and 5,981 hold
-cells (target 5,500, so missed by 481 before the ECO stage's recovery). The
-ECO stage stopped three times with DRT-1231 on one untouched smoother pin,
-and the stage now reroutes the wires beside such a pin and routes again
-(runs/034, section 3). Which of the figures below the new layout meets is
-open until its whole sign-off run ends; the release figures in the tables
-are those of releases 1.0 to 1.3, built from the RTL before the mends.
+RTL, in development, from the tree of commits 2df381b to 9e699dc with an
+empty build folder at 8 threads. It is not signed off: its whole sign-off run
+(`signoff run signoff/nenagh_csc_1_3.toml -j 8 --record`) ended in SIGNOFF
+FAIL with 26 checks passed and three failed, each traced to a cause:
+
+- sdc and constrained: the new path from hresetn to hreadyout and hresp was
+  timed as a bus input to a bus output, which leaves hresetn a clocked port
+  with hold cut and a zero input delay. A set_max_delay on it cannot meet
+  the lock's 1.0 ns bound, because sign-off subtracts the ports' 1.0 ns
+  output delay from it (runs/034, section 5). Open, in signoff/pending.
+- faults: the own checks' planted faults still damaged the ECO stage's
+  database while the checks now read 7_pwr (signoff/faults.toml now names
+  7_pwr), the trunk plan was the previous layout's (doc/trunk_plan.rst is
+  now written from run 034 and `make trunk-check` passes), and the clock
+  report's skew over all core_clk sinks reads 80.7 ps against its 80 ps
+  limit, which is open.
+
+What the run reads against the targets (sign-off at SS unless stated): setup
++16.4 ps, hold +19.0 ps, power 118.92 mW (release 1.2's target of 119.495
+mW met), standard-cell area 9,613.2 um2 without the spares (9,688.3 with
+them, target 9,650 met), static drop 1.10% on VDD and 1.08% on VSS, DRC,
+LVS and routing clean, bench, gate-level simulation, coverage and mutants
+passing, core_clk insertion 325.1 ps, and 5,795 hold cells (5,981 on the
+routed block less the 186 that the ECO stage takes out, target 5,500,
+missed). The ECO stage's detailed route stopped with DRT-1231 on one
+untouched smoother pin until it rerouted the wires beside that pin, and
+ended with 48 of the router's own violations, mostly trunk clock wires
+beside the M2 rails, which sign-off's DRC deck does not report (runs/034,
+section 3). The picture of its routed block is doc/images/routed-034.png,
+and its drop map doc/images/ir-vdd.png.
 
 ### Releases 1.0 to 1.2
 
