@@ -93,11 +93,14 @@ set_output_delay {*}$bus_outside  -min   0 $bus_scan_out
 # zero input delay names each reset's domain.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$bus_outside  0 [get_ports hresetn]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] -to [all_registers]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
-# hresetn also forces hreadyout high and hresp low through one gate each. That
-# path is timed as a bus input to a bus output, 1000 ps from the pin.
+# hresetn also forces hreadyout high and hresp OKAY through one gate each.
+# Its fall is asynchronous to hclk, so that path has no edge to meet, and a
+# bound would take in the ports' output delay. The bench holds both outputs
+# at every hclk edge of the reset (hreset_wait).
+set_false_path -setup -from [get_ports hresetn] -to [get_ports {hreadyout hresp}]
 
 # ---------------------------------------------------------------- crossings
 # core_clk and hclk are asynchronous. Every crossing enters a synchronizer or
