@@ -156,3 +156,31 @@ core_clk sinks reads 80.7 ps against the 80 ps limit, which is open. The
 own checks after the sign-off run did not run, because make stopped at its
 failure. Not rerun after these changes: the faults check and the own checks
 on 7_pwr.
+
+6 Sign-off again on the committed constraints
+=============================================
+
+The path from hresetn to hreadyout and hresp now has a setup false path
+with its reason beside the reset ports' 1.0 ns bound to registers
+(constraints/func.sdc, commit ecd663e). An early run on this run's placed
+block passed sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3),
+which the previous form failed. With signoff/faults.toml naming 7_pwr and
+the trunk plan rewritten, the whole sign-off run on 7_pwr (07:10 to 07:29
+UTC, with ``--record``) read:
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  faults       8 of 11 items passed
+  figures: ... cell_area_um2=9688.3 ... power_mw=118.92 period_ns=1 setup_slack_ns=0.016394 hold_slack_ns=0.019011 timed_endpoints=30351 exceptions=11 ...
+  SIGNOFF OPEN nenagh_csc_1_3 (not signed off): 28 passed; open: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+The three open faults are the clock report's, which fails on the clean
+database because of the 80.7 ps skew (signoff/pending). The own checks on
+7_pwr outside the clock report passed: SLVT share 0.3%, port distance (0 of
+1,178 ports over 20 um), spares (750 cells, reach 17.6 um), scan clocks
+(6,752 scan flops) and scan shift (16 chains, 8,496 bits). Not run: the
+hand-off views, the release bars and a run from a fresh clone.

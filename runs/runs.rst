@@ -72,6 +72,7 @@ Run  Change                                Stage         WNS     TNS      Hold  
 034  mends, x_k first, one-hot reference   placement     -3.6    -8       +20.9  \-           \-   \-
 034  mends, 6_final                        routed        +17.1   0        +14.0  0            0    13,445
 034  mends, 7_pwr, SIGNOFF FAIL (sdc)      sign-off      +16.4   0        +19.0  0            0    13,434
+034  false path, SIGNOFF OPEN (skew)       sign-off      +16.4   0        +19.0  0            0    13,434
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

@@ -60,28 +60,25 @@ and `make signoff-1-3` run them at commit f99f68c (doc/metal_eco.rst).
 
 Run 034 (runs/034-phase-model-mends.rst) is the first layout of the mended
 RTL, in development, from the tree of commits 2df381b to 9e699dc with an
-empty build folder at 8 threads. It is not signed off: its whole sign-off run
-(`signoff run signoff/nenagh_csc_1_3.toml -j 8 --record`) ended in SIGNOFF
-FAIL with 26 checks passed and three failed, each traced to a cause:
-
-- sdc and constrained: the new path from hresetn to hreadyout and hresp was
-  timed as a bus input to a bus output, which leaves hresetn a clocked port
-  with hold cut and a zero input delay. A set_max_delay on it cannot meet
-  the lock's 1.0 ns bound, because sign-off subtracts the ports' 1.0 ns
-  output delay from it (runs/034, section 5). Open, in signoff/pending.
-- faults: the own checks' planted faults still damaged the ECO stage's
-  database while the checks now read 7_pwr (signoff/faults.toml now names
-  7_pwr), the trunk plan was the previous layout's (doc/trunk_plan.rst is
-  now written from run 034 and `make trunk-check` passes), and the clock
-  report's skew over all core_clk sinks reads 80.7 ps against its 80 ps
-  limit, which is open.
+empty build folder at 8 threads. It is not signed off. Its first whole
+sign-off run failed sdc and constrained on the new path from hresetn to
+hreadyout and hresp, and faults. The path now has a commented setup false
+path (constraints/func.sdc, commit ecd663e), and the faults name the 7_pwr
+database. On that database and these constraints the whole sign-off run
+with `--record` passes every check but the faults check (SIGNOFF OPEN, 28 passed, open: faults): the
+own clock report fails even without a planted fault, because the core_clk
+skew over all sinks reads 80.7 ps against its 80 ps limit (every regional
+skew is within it). The three faults it spoils are rows in signoff/pending,
+so the run cannot end in SIGNOFF PASS. The trunk plan is written from run
+034 (doc/trunk_plan.rst, `make trunk-check` passes), and the port distance,
+spare, SLVT share, scan clock and scan shift checks pass on 7_pwr.
 
 What the run reads against the targets (sign-off at SS unless stated): setup
 +16.4 ps, hold +19.0 ps, power 118.92 mW (release 1.2's target of 119.495
 mW met), standard-cell area 9,613.2 um2 without the spares (9,688.3 with
 them, target 9,650 met), static drop 1.10% on VDD and 1.08% on VSS, DRC,
 LVS and routing clean, bench, gate-level simulation, coverage and mutants
-passing, core_clk insertion 325.1 ps, and 5,795 hold cells (5,981 on the
+passing, core_clk insertion 325.1 ps and skew 80.7 ps (limit 80), and 5,795 hold cells (5,981 on the
 routed block less the 186 that the ECO stage takes out, target 5,500,
 missed). The ECO stage's detailed route stopped with DRT-1231 on one
 untouched smoother pin until it rerouted the wires beside that pin, and
@@ -137,13 +134,15 @@ Open, with a row in signoff/pending:
   030 and 032; release 1.3 reads 119.675 mW). The 800 spare cells take
   0.049 mW (mostly the spare flops' clock pins on the region trees) and
   the 250 scan flops that repair now sizes about 0.1 mW (runs/030, section
-  4). A first attempt at it, development run 033, moves 6,233 scan flops
-  with slack from LVT to RVT on the routed base (flow/power_recovery.tcl,
-  `make power-eco`, which no release target calls): the same wires, only
-  the threshold layers change, and sign-off reads 118.94 mW, setup
-  +25.3 ps and hold +15.9 ps on it (a whole sign-off run on it, SIGNOFF PASS with 30 passed). Revision 1.3's change on that base misses setup by 24.0 ps on the CLEAR path of trace 0, since the stage also moved that path's flops to RVT (runs/033, section 5), so the next attempt keeps them on LVT. Since it changes base
-  layers, it needs a new release of both 1.2 and 1.3 on the new base,
-  which has not been run.
+  4). Development run 033 moved 6,233 scan flops with slack from LVT to
+  RVT on the routed base (flow/power_recovery.tcl, `make power-eco`): the
+  same wires, only the threshold layers change, and sign-off read 118.94
+  mW, setup +25.3 ps and hold +15.9 ps on it (a whole sign-off run on it,
+  SIGNOFF PASS with 30 passed). Revision 1.3's metal-only change on that
+  base missed setup by 24.0 ps on the CLEAR path of trace 0 (runs/033,
+  section 5). The stage is now the last one of `make signoff`, and the
+  mended layout of run 034, which needs no metal-only change, reads 118.92
+  mW with it, but is not signed off.
 
 The breakdown of release 1.0's hold cells by cause is runs/024, and the
 attempts behind each change are runs/025. The hand-off SDC is written
