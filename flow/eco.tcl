@@ -94,13 +94,21 @@ utl::info FLW 975 "[dict size $setup_misses] setup endpoints below zero over bot
 
 # ---------------------------------------------------------------- hold recovery
 # A hold cell that reaches only endpoints is taken out when every endpoint
-# that it serves keeps the flow's own 20 ps hold margin without it, now on
+# that it serves keeps recovery_margin ps of hold slack without it, now on
 # extracted wires, in func and shift at SS, TT and FF, each read as sign-off
 # reads it. One HB4 adds about 40 ps at FF, so an endpoint that lacked a few
 # ps at global route can stand 60 ps over zero. Each endpoint's slack is a
 # budget that every cell taken out on the way to it spends, so cells in
 # series are never both counted on one slack.
-set recovery_margin 20.0
+#
+# The flow's 20 ps margin (flow/config.mk) covers the shift from the
+# global-route estimate at which repair works to the extracted wires, up to
+# 17.4 ps (runs/019). Here the wires are extracted, so that shift is gone,
+# and 15 ps is kept for the difference between this view and sign-off's
+# own extraction. A scan hop within one
+# leaf has about 17 ps of hold slack at FF without a cell (runs/025), so at
+# 20 ps nearly every SI pin kept the cell that repair gave it.
+set recovery_margin 15.0
 set sessions {}
 foreach mode {func shift} {
   foreach corner {slow typical fast} {

@@ -86,7 +86,7 @@ eco: gds
 # .def, .spef, .gds and the synthesized netlist. It is the last stage, and
 # sign-off judges its database.
 FLOW_RESULTS_PWR := $(FLOW_WORK)/results/asap7/nenagh_csc/pwr
-FLOW_POWER_KEY   := $(call flow_key,$(FLOW_ECO_KEY),flow/power_recovery.tcl flow/power_query.tcl)
+FLOW_POWER_KEY   := $(call flow_key,$(FLOW_ECO_KEY),flow/power_recovery.tcl flow/power_query.tcl flow/clock_trim.tcl)
 
 .PHONY: power-eco
 

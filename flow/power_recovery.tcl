@@ -1,11 +1,19 @@
 # ============================================================================
-# power_recovery.tcl  Scan flops with slack moved from LVT to RVT
+# power_recovery.tcl  Clock padding trim, then scan flops with slack moved
+#                     from LVT to RVT
 # ============================================================================
 
-# Run by ORFS's run target (make power-eco, which no release target calls)
-# on the routed base (BASE_RESULTS, 7_eco). The LVT and RVT scan flops share one footprint and pin shapes and
-# differ only in their threshold layers, so the swap needs no placement or
-# routing, only a new GDS. At the slow corner the RVT flop's clock pin takes
+# Run by ORFS's run target (make power-eco) on the routed block (BASE_RESULTS,
+# 7_eco). Both steps only swap cells between threshold flavors, which share
+# one footprint and pin shapes and differ only in their threshold layers, so
+# they need no placement or routing, only a new GDS.
+#
+# First, the clock trim (flow/clock_trim.tcl, a session of its own) moves
+# clock padding buffers on the latest sink's path from RVT to LVT while the
+# core_clk skew over all sinks, as the clock report measures it, exceeds
+# its trim target. The power step then reads the trimmed block.
+#
+# Then the power step: at the slow corner the RVT flop's clock pin takes
 # about 9% less internal energy an edge; the flops' clock pins are most of
 # their power. A flop is swapped when every data, scan and output pin has at
 # least power_pick ps of setup slack and its data pins power_hold_floor ps of
@@ -64,12 +72,37 @@ proc query {odb tag} {
   return $flops
 }
 
+# ---------------------------------------------------------------- clock trim
+set swaps_file $::env(REPORTS_DIR)/7_pwr_trim.txt
+file delete -force $swaps_file
+exec env TRIM_ODB=$base/7_eco.odb TRIM_SPEF=$results/$block_name.spef TRIM_SWAPS=$swaps_file \
+  $::env(OPENROAD_EXE) -no_init -exit [file join $::power_dir clock_trim.tcl] \
+  > $::env(LOG_DIR)/7_pwr_trim.log 2>@1
+if {![file exists $swaps_file]} { utl::error FLW 963 "clock trim wrote nothing; see 7_pwr_trim.log" }
+
 read_db $base/7_eco.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+set channel [open $swaps_file]
+set trims 0
+foreach line [split [read $channel] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name from to skew_before skew_after
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+    utl::error FLW 964 "clock trim names $name ($from), which the block does not hold"
+  }
+  $inst swapMaster [$db findMaster $to]
+  puts $report "clock trim: $name $from -> $to, core_clk skew $skew_before -> $skew_after ps"
+  incr trims
+}
+close $channel
+puts $report "clock trim: $trims padding buffers swapped"
+write_db $results/${block_name}_trim.odb
+
 # ---------------------------------------------------------------- choice
-set before [query $base/7_eco.odb base]
+set before [query $results/${block_name}_trim.odb base]
 set swapped {}
 dict for {name entry} $before {
   lassign $entry master setup hold
@@ -111,7 +144,7 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 if {[llength $back]} { utl::error FLW 962 "power recovery still put flops back after six rounds" }
-file delete $results/${block_name}_try.odb
+file delete $results/${block_name}_try.odb $results/${block_name}_trim.odb
 puts $report "kept on RVT: [dict size $swapped]"
 dict for {name master} $swapped { puts $report "swap $name $master" }
 close $report
