@@ -636,6 +636,15 @@ latency and skew of each region and where that latency is spent are given in
 the trunk plan (doc/trunk_plan.rst), which is generated from the routed
 database and checked against it.
 
+Routing shifts the regions' arrivals by different amounts, so the skew over
+all sinks is measured again on the routed block. While it exceeds 77 ps
+there, the threshold stage after the ECO stage (flow/clock_trim.tcl) moves
+padding buffers on the latest sink's clock path from RVT to LVT, nearest the
+root first, keeping each move only if the skew falls. The flavors share one
+footprint and pin shapes, so no wire changes. The trim target leaves 3 ps of
+the 80 ps limit for the power step that follows in the same stage, whose
+flop swaps change the clock pins' loads (0.1 ps of skew in run 034).
+
 11 Physical plan
 ================
 
@@ -823,8 +832,13 @@ about 37 ps at FF in 0.102 um2, against 15 ps in 0.073 um2 for a BUFx2. A
 scan hop within one leaf lacks only about 3 ps, so the SI pins are repaired
 in a second pass with HB1xp67 (0.058 um2). Global route repairs with BUFx2.
 Once routed, the ECO stage takes out every hold cell whose endpoints keep
-20 ps of hold slack without it on the extracted wires, in both modes at SS,
-TT and FF. The counts by cause are given in runs 024 and 025.
+15 ps of hold slack without it on the extracted wires, in both modes at SS,
+TT and FF. The flow's 20 ps covers the shift from the global-route estimate
+to the extracted wires, up to 17.4 ps (run 019), which no longer applies
+once the wires are extracted; 15 ps is kept for the difference between the
+flow's extraction and sign-off's. Most of the SI pins' cells go then, since
+a hop within one leaf has about 17 ps of hold slack without one. The counts
+by cause are given in runs 024, 025 and 035.
 
 11.7 Spare cells
 ----------------

@@ -73,6 +73,8 @@ Run  Change                                Stage         WNS     TNS      Hold  
 034  mends, 6_final                        routed        +17.1   0        +14.0  0            0    13,445
 034  mends, 7_pwr, SIGNOFF FAIL (sdc)      sign-off      +16.4   0        +19.0  0            0    13,434
 034  false path, SIGNOFF OPEN (skew)       sign-off      +16.4   0        +19.0  0            0    13,434
+035  release 1.4, 5811068, FAIL (plan)     sign-off      +13.4   0        +11.3  0            0    13,290
+035  release 1.4, 174564e, SIGNOFF PASS    sign-off      +13.4   0        +11.3  0            0    13,290
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow

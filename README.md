@@ -10,20 +10,21 @@ rotated back into their quadrant, with a slip flag per trace. It runs at
 of 114 cycles. A 32-bit AHB-Lite slave holds the weights, thresholds,
 smoother coefficients and slip counters.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout](doc/images/routed-035.png)
 
-The picture shows the routed block of run 030 (release 1.2): 191.7 by 128.5 um, the
-eight symbol memories in three columns in the east third and the survivor
-and trace-store memories in two facing columns in the middle. The mended
-layout of run 034 is doc/images/routed-034.png, and its static drop map
-doc/images/ir-vdd.png.
+The picture shows the routed block of run 035 (release 1.4): 191.7 by
+128.5 um, the eight symbol memories in three columns in the east third and
+the survivor and trace-store memories in two facing columns in the middle.
+Its static drop map is doc/images/ir-vdd.png (run 035). Release 1.2's block
+is doc/images/routed.png (run 030).
 
 ## Status
 
-### Current work: phase model and AHB reset mends, new layout
+### Release 1.4: the phase model and AHB reset mends, laid out
 
-Three faults of releases 1.2 and 1.3 are mended in the RTL that both
-revisions share (commit 2df381b), with the specification, the reference
+Release 1.4 is signed off at commit 174564e (run 035,
+runs/035-release-1-4.rst). It is revision 1.3's RTL with three mends that
+both revisions share (commit 2df381b), with the specification, the reference
 model, its cases and the bench brought into line:
 
 - The common phase is a weighted mean for every setting of WEIGHT and
@@ -39,53 +40,54 @@ model, its cases and the bench brought into line:
   5.2). Before, hreadyout could stay low up to the third hclk edge of the
   reset.
 
-The bench runs `weights`, `common_jump` and `hreset_wait` fail on the
-previous RTL (d423c60) and pass on this one, in both revisions. The bench,
-coverage (lines 100%, branches 186 of 187) and mutant checks pass
-(mutants 30 of 30 and 19 of 20). One control mutant survives,
-weight_normalizer.sv line 58 (the step counter loaded with 2 on a restart):
-it changes only the normalized weight of trace 0, which no word uses while
-trace 0 is the reference and which is cleared while carrier 0 is disabled,
-and it makes the other weights land two cycles early within a pass, which
+The ID register still reads version 0x02, as in release 1.3. The bench
+runs `weights`, `common_jump` and `hreset_wait` fail on the previous RTL
+(d423c60) and pass on this one, in both revisions. The bench, coverage
+(lines 100%, branches 186 of 187) and mutant checks pass (mutants 30 of 30
+and 19 of 20). One control mutant survives, weight_normalizer.sv line 58
+(the step counter loaded with 2 on a restart): it changes only the
+normalized weight of trace 0, which no word uses while trace 0 is the
+reference and which is cleared while carrier 0 is disabled, and it makes
+the other weights land two cycles early within a pass, which the
+specification leaves free (the weights follow a write within 74 cycles) and
 the bench cannot see without a cycle-exact model of the pass. It is listed
 in signoff/pending.
 
-The block is now laid out from revision 1.3's RTL in one run (`make
-signoff`: the flow, the ECO stage, the power recovery stage of run 033 and
-the whole sign-off run of signoff/nenagh_csc_1_3.toml on its 7_pwr
-database). The metal-only change that built release 1.3 is no longer part
+The block is laid out from revision 1.3's RTL in one run: `make signoff`
+runs the flow, the ECO stage, the threshold stage (`make power-eco`: the
+clock skew trim, then scan flops with slack moved to RVT), the whole
+sign-off run of signoff/nenagh_csc_1_3.toml on its 7_pwr database and the
+own checks. The metal-only change that built release 1.3 is no longer part
 of the build: flow/metal_eco.tcl, scripts/base_check.sh and
 flow/base_1_2.md5 stay in the tree, and `make metal-eco`, `make base-check`
 and `make signoff-1-3` run them at commit f99f68c (doc/metal_eco.rst).
 
-Run 034 (runs/034-phase-model-mends.rst) is the first layout of the mended
-RTL, in development, from the tree of commits 2df381b to 9e699dc with an
-empty build folder at 8 threads. It is not signed off. Its first whole
-sign-off run failed sdc and constrained on the new path from hresetn to
-hreadyout and hresp, and faults. The path now has a commented setup false
-path (constraints/func.sdc, commit ecd663e), and the faults name the 7_pwr
-database. On that database and these constraints the whole sign-off run
-with `--record` passes every check but the faults check (SIGNOFF OPEN, 28 passed, open: faults): the
-own clock report fails even without a planted fault, because the core_clk
-skew over all sinks reads 80.7 ps against its 80 ps limit (every regional
-skew is within it). The three faults it spoils are rows in signoff/pending,
-so the run cannot end in SIGNOFF PASS. The trunk plan is written from run
-034 (doc/trunk_plan.rst, `make trunk-check` passes), and the port distance,
-spare, SLVT share, scan clock and scan shift checks pass on 7_pwr.
+Run 035 is a fresh clone with an empty build folder and an empty home
+folder at 8 threads. Its first `make signoff` (commit 5811068) ended in
+SIGNOFF FAIL on faults alone, because the committed trunk plan was the
+previous layout's; the plan was rewritten from the routed block (commit
+174564e), and a second `make signoff` in the same clone found every flow
+stage up to date by its key and ended in SIGNOFF PASS (28 passed), with
+every own check passing. The run with the release bars and `make handoff`
+are given below. What changed from the first layout of the mended RTL (run
+034, not signed off) is in the two stages after routing:
 
-What the run reads against the targets (sign-off at SS unless stated): setup
-+16.4 ps, hold +19.0 ps, power 118.92 mW (release 1.2's target of 119.495
-mW met), standard-cell area 9,613.2 um2 without the spares (9,688.3 with
-them, target 9,650 met), static drop 1.10% on VDD and 1.08% on VSS, DRC,
-LVS and routing clean, bench, gate-level simulation, coverage and mutants
-passing, core_clk insertion 325.1 ps and skew 80.7 ps (limit 80), and 5,795 hold cells (5,981 on the
-routed block less the 186 that the ECO stage takes out, target 5,500,
-missed). The ECO stage's detailed route stopped with DRT-1231 on one
-untouched smoother pin until it rerouted the wires beside that pin, and
-ended with 48 of the router's own violations, mostly trunk clock wires
-beside the M2 rails, which sign-off's DRC deck does not report (runs/034,
-section 3). The picture of its routed block is doc/images/routed-034.png,
-and its drop map doc/images/ir-vdd.png.
+- Skew: run 034 read 80.7 ps over all core_clk sinks (limit 80). The
+  threshold stage now moves clock padding buffers on the latest sink's path
+  from RVT to LVT while the skew exceeds 77 ps (flow/clock_trim.tcl,
+  specification 10.3): one ctl pad, and the skew reads 71.6 ps.
+- Hold cells: run 034 kept 5,795 (target 5,500). The ECO stage takes out a
+  hold cell when its endpoints keep 15 ps on the extracted wires, where it
+  kept 20 ps, the margin that covers the global-route estimate
+  (specification 11.6): 2,484 cells go, and 3,501 remain.
+
+Figures of release 1.4 (sign-off at SS unless stated): setup +13.4 ps,
+hold +11.3 ps (shift, SS), power 118.76 mW, standard-cell area 9,469.7 um2
+without the spares (9,544.8 with them), 3,501 hold cells, static drop
+1.10% on VDD and 1.08% on VSS, core_clk insertion 316.4 ps and skew 71.6
+ps, clock slew at TT 53.1 ps, DRC, LVS and routing clean. The power target
+of release 1.2 (at most 119.495 mW), which releases 1.2 and 1.3 missed, is
+met.
 
 ### Releases 1.0 to 1.2
 
@@ -127,22 +129,19 @@ without the spares, is met (9,632.2 um2), and the routed block before the
 ECO stage (6_final) passes sign-off's timing group with no slew fault
 (run 028c, whose routed block is the same as run 030's byte for byte).
 
-Open, with a row in signoff/pending:
-
-- The power target of release 1.2, at most release 1.1's 119.49 mW plus
-  the spares' leakage (0.005 mW), is missed by 0.18 mW (119.67 mW, runs
-  030 and 032; release 1.3 reads 119.675 mW). The 800 spare cells take
-  0.049 mW (mostly the spare flops' clock pins on the region trees) and
-  the 250 scan flops that repair now sizes about 0.1 mW (runs/030, section
-  4). Development run 033 moved 6,233 scan flops with slack from LVT to
-  RVT on the routed base (flow/power_recovery.tcl, `make power-eco`): the
-  same wires, only the threshold layers change, and sign-off read 118.94
-  mW, setup +25.3 ps and hold +15.9 ps on it (a whole sign-off run on it,
-  SIGNOFF PASS with 30 passed). Revision 1.3's metal-only change on that
-  base missed setup by 24.0 ps on the CLEAR path of trace 0 (runs/033,
-  section 5). The stage is now the last one of `make signoff`, and the
-  mended layout of run 034, which needs no metal-only change, reads 118.92
-  mW with it, but is not signed off.
+Missed by releases 1.2 and 1.3 and met by release 1.4: the power target of
+release 1.2, at most release 1.1's 119.49 mW plus the spares' leakage
+(0.005 mW). Releases 1.2 and 1.3 read 119.67 and 119.675 mW (runs 030 and
+032). The 800 spare cells take 0.049 mW (mostly the spare flops' clock pins
+on the region trees) and the 250 scan flops that repair now sizes about 0.1
+mW (runs/030, section 4). Development run 033 moved 6,233 scan flops with
+slack from LVT to RVT on the routed base (flow/power_recovery.tcl): the
+same wires, only the threshold layers change, and sign-off read 118.94 mW,
+setup +25.3 ps and hold +15.9 ps on it (a whole sign-off run on it, SIGNOFF
+PASS with 30 passed). Revision 1.3's metal-only change on that base missed
+setup by 24.0 ps on the CLEAR path of trace 0 (runs/033, section 5), so
+neither release 1.2 nor 1.3 was rebuilt with it. The stage is part of
+`make signoff` from release 1.4 on, which reads 118.76 mW.
 
 The breakdown of release 1.0's hold cells by cause is runs/024, and the
 attempts behind each change are runs/025. The hand-off SDC is written
@@ -191,31 +190,32 @@ stated, and the hold-cell and area targets are those of releases 1.1 and
 ECO stage: release 1.0 from run 023 (commit 205566e), release 1.1 from run
 026 (commit d6ef646), release 1.2 from run 030 (commit 67b6c73), and release
 1.3 on its metal-only change (8_metal) from run 032 (commit f99f68c), whose
-rebuilt 1.2 base gave run 030's figures.
+rebuilt 1.2 base gave run 030's figures, and release 1.4 after the
+threshold stage (7_pwr) from run 035 (commit 174564e).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Source |
-|---|---|---|---|---|---|---|
-| Throughput | 32 symbols per cycle | 32 | 32 | 32 | 32 | sign-off bench |
-| Latency, constant | at most 136 cycles | 114 in every run | 114 in every run | 114 in every run | 114 in every run | sign-off bench |
-| Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 | 61,389 | 61,389 | 61,644 (42 spares in use) | sign-off size |
-| Hold cells | at most 5,500 | 10,951 | 5,300 | 5,289 | 5,289 | scripts/cell_area.tcl |
-| Standard-cell area, spares apart | at most 9,650 um2 | 10,034.7 um2 | 9,670.6 um2, missed | 9,632.2 um2 (9,707.3 with spares) | 9,632.2 um2 (9,707.3 with spares) | sign-off placement, scripts/cell_area.tcl |
-| Utilization, routed | - | 58.2% | 56.7% | 56.8% | 56.8% | sign-off placement |
-| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +28.4 ps (func, SS) | +28.1 ps (func, SS) | +28.1 ps (func, SS) | sign-off slack |
-| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +8.4 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | sign-off slack |
-| core_clk insertion | at most 350 ps | 317.4 ps | 296.7 ps | 311.7 ps | 311.7 ps | clock_report |
-| core_clk skew | at most 80 ps | 68.5 ps | 58.1 ps | 76.2 ps | 76.2 ps | clock_report |
-| Four regional gates at the trunk taps | ctl, phm, vit, sym | as built | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | clock_report |
-| Flops behind a regional gate | at least 90% | 99.6% | 99.6% | 99.6% | 99.6% | clock_report |
-| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +158.2 ps (phm, SS) | +175.0 ps (phm, SS) | +175.0 ps (phm, SS) | clock_report |
-| SLVT cells | at most 28% | 0.3% | 0.6% | 0.6% | 0.6% | vt_share |
-| Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | 1.10% and 1.08% | 1.33% and 1.08% | 1.33% and 1.08% | sign-off ir |
-| Slew, Liberty and SDC limits | met | met | met (280 ps of 320 at most) | met (268 ps of 320 at most) | met (268 ps of 320 at most) | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 57.2 ps | 41.6 ps | 56.5 ps | 56.5 ps | sign-off clocks |
-| Port registers from their pin's edge | within 20 um | 6.2 um at most | 7.6 um at most | 7.0 um at most | 7.0 um at most | port_distance |
-| Spare cells within reach of every row point | 20 um | - | - | 17.5 um | 17.5 um | spare_check |
-| Power, sustained workload, SS | must not rise; 1.2: at most 119.49 mW plus spare leakage | 121.1 mW | 119.5 mW | 119.67 mW, missed | 119.675 mW, missed | sign-off power |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | sign-off drc, lvs, routing |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Source |
+|---|---|---|---|---|---|---|---|
+| Throughput | 32 symbols per cycle | 32 | 32 | 32 | 32 | 32 | sign-off bench |
+| Latency, constant | at most 136 cycles | 114 in every run | 114 in every run | 114 in every run | 114 in every run | 114 in every run | sign-off bench |
+| Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 | 61,389 | 61,389 | 61,644 (42 spares in use) | 61,996 | sign-off size |
+| Hold cells | at most 5,500 | 10,951 | 5,300 | 5,289 | 5,289 | 3,501 | scripts/cell_area.tcl |
+| Standard-cell area, spares apart | at most 9,650 um2 | 10,034.7 um2 | 9,670.6 um2, missed | 9,632.2 um2 (9,707.3 with spares) | 9,632.2 um2 (9,707.3 with spares) | 9,469.7 um2 (9,544.8 with spares) | sign-off placement, scripts/cell_area.tcl |
+| Utilization, routed | - | 58.2% | 56.7% | 56.8% | 56.8% | 56.1% | sign-off placement |
+| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +28.4 ps (func, SS) | +28.1 ps (func, SS) | +28.1 ps (func, SS) | +13.4 ps (func, SS) | sign-off slack |
+| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +8.4 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.3 ps (shift, SS) | sign-off slack |
+| core_clk insertion | at most 350 ps | 317.4 ps | 296.7 ps | 311.7 ps | 311.7 ps | 316.4 ps | clock_report |
+| core_clk skew | at most 80 ps | 68.5 ps | 58.1 ps | 76.2 ps | 76.2 ps | 71.6 ps | clock_report |
+| Four regional gates at the trunk taps | ctl, phm, vit, sym | as built | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | clock_report |
+| Flops behind a regional gate | at least 90% | 99.6% | 99.6% | 99.6% | 99.6% | 99.6% | clock_report |
+| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +158.2 ps (phm, SS) | +175.0 ps (phm, SS) | +175.0 ps (phm, SS) | +179.2 ps (phm, SS) | clock_report |
+| SLVT cells | at most 28% | 0.3% | 0.6% | 0.6% | 0.6% | 0.4% | vt_share |
+| Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | 1.10% and 1.08% | 1.33% and 1.08% | 1.33% and 1.08% | 1.10% and 1.08% | sign-off ir |
+| Slew, Liberty and SDC limits | met | met | met (280 ps of 320 at most) | met (268 ps of 320 at most) | met (268 ps of 320 at most) | met (277 ps of 320 at most) | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 57.2 ps | 41.6 ps | 56.5 ps | 56.5 ps | 53.1 ps | sign-off clocks |
+| Port registers from their pin's edge | within 20 um | 6.2 um at most | 7.6 um at most | 7.0 um at most | 7.0 um at most | 6.1 um at most | port_distance |
+| Spare cells within reach of every row point | 20 um | - | - | 17.5 um | 17.5 um | 17.6 um | spare_check |
+| Power, sustained workload, SS | must not rise; 1.2: at most 119.49 mW plus spare leakage | 121.1 mW | 119.5 mW | 119.67 mW, missed | 119.675 mW, missed | 118.76 mW, met | sign-off power |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | sign-off drc, lvs, routing |
 
 ## Sign-off
 
@@ -267,15 +267,15 @@ when they are missing.
 | `make synth`, `make floorplan`, `make place` | flow stages into build/flow, keyed on the content of their inputs |
 | `make cts`, `make route`, `make final`, `make gds`, `make eco` | later flow stages and the scripted ECO, keyed the same way |
 | `make check-floorplan` | floorplan, pin and scan targets on the placed database |
-| `make signoff` | the flow to GDS from revision 1.3's RTL, the ECO and power recovery stages, the whole sign-off run of signoff/nenagh_csc_1_3.toml with `--record`, and the own checks |
+| `make signoff` | the flow to GDS from revision 1.3's RTL, the ECO and threshold stages, the whole sign-off run of signoff/nenagh_csc_1_3.toml with `--record`, and the own checks |
 | `make own-checks` | clock report, SLVT share, trunk check, port distance, scan clocks, scan shift and four-state reset on the routed database |
 | `make trunk-plan` | writes doc/trunk_plan.rst from the routed database |
 | `make ir-map` | draws doc/images/ir-vdd.png from the last whole sign-off run |
 | `make handoff` | hand-off views into build/handoff, each checked (below) |
 | `make spare-check` | spare cell content, regions and reach on a database |
-| `make power-eco` | scan flops with slack moved from LVT to RVT on the routed block (pwr results, 7_pwr), the last stage before sign-off (runs/033) |
+| `make power-eco` | the threshold stage on the routed block (pwr results, 7_pwr), the last before sign-off: clock padding buffers to LVT while the core_clk skew exceeds 77 ps (runs/035), then scan flops with slack from LVT to RVT (runs/033) |
 
-`make handoff` builds, from the routed database after the power recovery stage (7_pwr):
+`make handoff` builds, from the routed database after the threshold stage (7_pwr):
 
 | View | File in build/handoff |
 |---|---|
