@@ -98,17 +98,19 @@ Figure                                      VDD              VSS
 ==========================================  ===============  ===============
 block drop, release 1.3 (run 032)           1.33% (8.4 mV)   1.08% (6.8 mV)
 left to the chip's grid, release 1.3        0.67% (4.2 mV)   0.92% (5.8 mV)
-block drop, mended layout (run 034)         1.10% (6.9 mV)   1.08% (6.8 mV)
-left to the chip's grid, run 034            0.90% (5.7 mV)   0.92% (5.8 mV)
+block drop, release 1.4 (run 035)           1.10% (6.9 mV)   1.08% (6.8 mV)
+left to the chip's grid, release 1.4        0.90% (5.7 mV)   0.92% (5.8 mV)
 ==========================================  ===============  ===============
 
 A chip grid must be sized to the share of the block it carries, so with
-release 1.2 or 1.3 the VDD share is 4.2 mV. The worst points of run 034 are
-the east survivor pair, g_survivor[2] on VDD at (121.36, 113.33) um and
-g_survivor[3] on VSS at (121.36, 83.33) um. The worst points of run 032 were
-not kept. The chip's grid must hold its drop at the M7 straps, with all four
-copies drawing the current of section 8, within the share that the block
-leaves. The drop map of run 034 is doc/images/ir-vdd.png.
+release 1.2 or 1.3 the VDD share is 4.2 mV, and with release 1.4 5.7 mV.
+The worst points of run 035 are the east survivor pair, g_survivor[2] on
+VDD at (121.36, 113.33) um and g_survivor[3] on VSS at (121.36, 83.33) um,
+as in the first layout of the mended RTL (run 034, the same drops). The
+worst points of run 032 were not kept. The chip's grid must hold its drop
+at the M7 straps, with all four copies drawing the current of section 8,
+within the share that the block leaves. The drop map of run 035 is
+doc/images/ir-vdd.png.
 
 4 Clocks
 ========
@@ -140,34 +142,37 @@ flops, the reference of the port budgets (section 5). Each flop counts
 midway between its early and late arrival with the 5% derates. Earliest is
 the earliest early arrival and insertion the latest late arrival at any flop
 or register-file clock pin. All count from the clock port. The figures were
-measured by ``make handoff`` on the run 030 database (release 1.2), with the source SDC
+measured by ``make handoff`` on the run 035 database (release 1.4), with the source SDC
 read as sign-off reads it, one corner a session, and are given in ps in the
 following table.
 
 ========  ======  =====  ========  ============  =========
 Clock     Corner  Sinks  Earliest  Mean arrival  Insertion
 ========  ======  =====  ========  ============  =========
-core_clk  SS      6722   205.2     262.5         311.7
-core_clk  TT      6722   155.1     195.3         236.2
-core_clk  FF      6722   127.5     158.6         198.7
-hclk      SS      90     249.4     271.1         292.8
-hclk      TT      90     175.4     190.5         205.5
-hclk      FF      90     133.2     144.7         155.9
+core_clk  SS      6740   213.1     261.3         316.4
+core_clk  TT      6740   160.2     195.0         237.9
+core_clk  FF      6740   128.0     158.9         197.6
+hclk      SS      90     273.0     297.1         322.3
+hclk      TT      90     191.7     208.7         226.5
+hclk      FF      90     145.3     158.5         172.1
 ========  ======  =====  ========  ============  =========
 
 In shift, scan_clk gives the registers of each port the same earliest, mean
 and latest arrival as the functional clock of that port, and its mean over
-both trees is 262.7 ps at SS, 195.3 ps at TT and 158.4 ps at FF. The latest
-sink is the bridge's ``u_bridge_c/acknowledge`` at SS and the rewrite
-register ``u_datapath/u_rewrite/out_data_inverted[323]`` at TT and FF.
+both trees is 261.8 ps at SS, 195.2 ps at TT and 158.9 ps at FF. The latest
+sink is the capture register ``u_slip_counters/slip_capture[24]`` at SS and
+the survivor register ``u_datapath/u_viterbi/g_acs[6].u_acs/survivor[2]`` at
+TT and FF.
 
-The core_clk port registers lie within 24.5 ps of their clock's mean at
+The core_clk port registers lie within 30.2 ps of their clock's mean at
 every corner, against the sign-off limit of 50 ps, and the hclk port
-registers within 1.5 ps (run 030, sign-off clocks check); the scan_clk port
-registers lie within 29.2 ps of their mean (limit 500 ps). The core_clk
-skew over all sinks at SS is 76.2 ps (run 030; 58.1 ps in release 1.1,
-before the spare flops joined the region trees), and the latency of each
-region is given in the trunk plan.
+registers within 2.6 ps (run 035, sign-off clocks check); the scan_clk port
+registers lie within 37.9 ps of their mean (limit 500 ps). The core_clk
+skew over all sinks at SS is 71.6 ps (run 035; 76.2 ps in release 1.2), and
+the latency of each region is given in the trunk plan. Release 1.2's
+figures (run 030) were 311.7 ps of core_clk insertion at SS and a mean of
+262.5 ps, and hclk's mean 271.1 ps: the hclk tree is now 26 ps later at SS
+against core_clk's mean, which the chip's balance of its two clocks takes in.
 
 4.3 Scan clock at the two ports
 -------------------------------
@@ -177,7 +182,7 @@ and its synchronizers) are timed within scan_clk with the same edge at both
 ports, so skew between the two ports comes off their slack. A core_clk port
 that is late takes the skew from the hold slack of the paths from the hclk
 tree to the core_clk tree, and an early one from the hold slack of the other
-direction. The worst slack of these paths on the run 030 database, measured
+direction. The worst slack of these paths on the run 035 database, measured
 by ``make handoff`` with constraints/shift.sdc one corner a session, is given
 in ps in the following table. It includes the 8 ps hold uncertainty of the
 SDC.
@@ -185,17 +190,18 @@ SDC.
 ======  ======================  ======================  ============
 Corner  Hold, hclk to core_clk  Hold, core_clk to hclk  Setup, least
 ======  ======================  ======================  ============
-SS      103.3                   54.4                    9147.4
-TT      61.2                    41.7                    9375.1
-FF      36.9                    33.6                    9504.7
+SS      132.1                   42.9                    9063.7
+TT      78.3                    28.0                    9343.9
+FF      44.1                    20.6                    9494.1
 ======  ======================  ======================  ============
 
 The chip balances its two scan clock paths so that scan_clk reaches the
-core_clk port at most 36.9 ps after and at most 33.6 ps before the hclk port.
-FF binds in both directions. On the run 026 database (release 1.1) the
-figures were 22.2 ps and 22.2 ps, on the run 025 database 30.7 ps and
-33.8 ps, and on the run 023 database 8.2 ps and 26.9 ps; the flow's hold
-repair covers the crossings in shift.
+core_clk port at most 44.0 ps after and at most 20.6 ps before the hclk port.
+FF binds in both directions. On the run 030 database (release 1.2) the
+figures were 36.9 ps and 33.6 ps, on the run 026 database (release 1.1)
+22.2 ps and 22.2 ps, on the run 025 database 30.7 ps and 33.8 ps, and on
+the run 023 database 8.2 ps and 26.9 ps; the flow's hold repair covers the
+crossings in shift.
 
 5 Port budgets
 ==============
@@ -307,21 +313,23 @@ the chip's scan clock mux (section 4.3).
 
 The power of one copy on the sustained workload of the sign-off testbench
 (test=workload, a word in each core_clk cycle) at SS, 0.63 V and 100 C, is
-given in the following table (run 022).
+given in the following table (run 035, release 1.4; run 022, release 1.0,
+for comparison).
 
-==========================================  ==========
-Part                                        Power (mW)
-==========================================  ==========
-register files, 14 x 6.9                    96.8
-sequential cells                            9.4
-combinational cells                         10.9
-clock network                               3.9
-total                                       121.1
-leakage, included above                     2.3
-==========================================  ==========
+==========================================  ==========  ==========
+Part                                        Release     Release
+                                            1.4 (mW)    1.0 (mW)
+==========================================  ==========  ==========
+register files, 14 x 6.9                    96.9        96.8
+sequential cells                            8.7         9.4
+combinational cells                         8.9         10.9
+clock network                               4.2         3.9
+total                                       118.8       121.1
+leakage, included above                     2.2         2.3
+==========================================  ==========  ==========
 
-The total is 192.2 mA at 0.63 V for one copy, and four copies take 484.4 mW
-and 769 mA. The activity comes from a simulation without cell delays, so
+The total of release 1.4 is 188.5 mA at 0.63 V for one copy, and four
+copies take 475.0 mW and 754 mA. The activity comes from a simulation without cell delays, so
 glitch power is not included. The register files' share is an estimate
 (section 10).
 
@@ -491,7 +499,9 @@ setup +26.78 ps and hold +24.18 ps in func at SS, hold +11.21 ps at FF), and
 on the run 026 database of release 1.1 (setup +28.41 ps and hold
 +34.53 ps in func at SS, hold +8.41 ps at FF) and the run 030 database of
 release 1.2 too (setup +28.12 ps and hold +29.84 ps in func at SS, hold
-+10.28 ps at FF).
++10.28 ps at FF), and the run 035 database of release 1.4 (setup +13.45 ps
+and hold +37.57 ps in func at SS, hold +15.16 ps at FF and +11.28 ps in
+shift at SS).
 
 Run 023:
 
@@ -530,7 +540,9 @@ model check passes at SS, TT and FF, and ``make handoff`` passes as a whole
 (build/handoff, 11 minutes at two jobs of two threads). On the run 026
 database of release 1.1 the model check and ``make handoff`` pass as well
 (20 minutes, beside the run with the release bars), and on the run 030
-database of release 1.2 (12 minutes, beside both sign-off runs).
+database of release 1.2 (12 minutes, beside both sign-off runs), and on
+the run 035 database of release 1.4 (11 minutes, beside the run with the
+release bars).
 
 12 Revision 1.3
 ===============
@@ -564,3 +576,40 @@ and their places (the same base layers), the clock tree and its insertion
 grid, and the masks of V5, M6, V6 and M7. Only the masks of M1 to M5 and
 V1 to V4 change (run 031, scripts/mask_diff.py). Section 4's clock
 figures and section 4.3's scan clock balance are those of release 1.2.
+
+13 Release 1.4
+==============
+
+Release 1.4 is a new layout of revision 1.3's RTL with the mends of
+specification 4.2 to 4.5 and interface 5.2 (run 035), not a metal-only
+change: every layer and the GDS, netlist, SPEF, timing models and
+stand-alone SDC are new, and ``make handoff`` writes them from its 7_pwr
+database. What an integrator sees change against release 1.3:
+
+- The common phase is a weighted mean for every setting of WEIGHT and
+  CARRIER_EN, and the normalized weights follow a write of CTRL or WEIGHT
+  within 74 cycles (specification 4.5; interface 3.2). Software no longer
+  has to keep the enabled weights at a sum of 256.
+- A common phase move of any size between two accepted words, across a gap
+  of in_valid low or of CARRIER_EN at 0, is followed without a slip
+  (specification 4.2 to 4.4).
+- hreadyout is high and hresp OKAY from the first hclk edge after hresetn
+  falls until it rises (interface 5.2), so step 2 of section 6 holds from
+  the assertion of hresetn on.
+- The ID register reads 0x4E430208, as in release 1.3: software cannot tell
+  release 1.4 from 1.3 by it.
+- Clock arrival: section 4.2 gives run 035's figures; core_clk's mean at
+  SS is 261.3 ps (262.5 ps in release 1.2) and hclk's 297.1 ps (271.1 ps).
+  The scan clock balance of section 4.3 reads 44.0 ps after and 20.6 ps
+  before.
+- Power at SS on the sustained workload is 118.76 mW (119.675 mW in
+  release 1.3), and the static drop 1.10% on VDD and 1.08% on VSS, worst
+  at the survivor memories g_survivor[2] and [3] (section 3.2).
+
+What stays: the outline, the pin sides and layers (1,241 pins: 594 on the
+west edge on M4, 521 on the east edge on M4, 124 on the south edge on M5;
+the LEF check passes), the supply pins (35 shapes each of VDD and VSS on
+M7), the ports, the modes and the constraints' budgets. The LEF's MD5 sum
+is 3e14a6cdd3b04e2bee6224686b1e257a, not release 1.2's, since the
+obstructions follow the new routing; whether every pin stands where it
+stood was not compared.

@@ -158,3 +158,33 @@ scan flops), scan shift (16 chains, 8,496 bits) and the four-state reset
 (control outputs known from cycle 33). The picture of the routed block is
 doc/images/routed-035.png, and the drop map doc/images/ir-vdd.png is drawn
 from this run's sign-off folder.
+
+5 Release bars and hand-off
+===========================
+
+Beside each other, in the same clone at 174564e after the second ``make
+signoff``:
+
+=====  ===============================================================  =================
+Step   Command                                                          Time (UTC)
+=====  ===============================================================  =================
+C      ``signoff run signoff/nenagh_csc_1_3.toml --release -j 4 --out    10:55 to 11:24
+       build/signoff/release``
+D      ``make handoff``                                                 10:55 to 11:05
+=====  ===============================================================  =================
+
+::
+
+  C: SIGNOFF PASS nenagh_csc_1_3: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+  D: LEF CHECK PASS, SDC CHECK PASS, MODEL CHECK PASS
+
+The hand-off SDC agrees with the source SDC within 0.00 ps on every worst
+slack and port path in both modes at SS, TT and FF (setup +13.45 ps and
+hold +37.57 ps in func at SS, hold +15.16 ps at FF, +11.28 ps in shift at
+SS). The LEF has 1,241 pins on the west (594, M4), east (521, M4) and
+south (124, M5) edges and 35 M7 shapes each of VDD and VSS; its MD5 sum is
+3e14a6cdd3b04e2bee6224686b1e257a. The scan clock may reach the core_clk
+port at most 44.0 ps after and 20.6 ps before the hclk port. The lock
+check, not applicable in the clone, passes in the development tree
+(``signoff lock``: LOCK PASS). doc/integration.rst, sections 3.2, 4.2, 4.3,
+8, 11 and 13, carries these figures.

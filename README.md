@@ -68,8 +68,10 @@ SIGNOFF FAIL on faults alone, because the committed trunk plan was the
 previous layout's; the plan was rewritten from the routed block (commit
 174564e), and a second `make signoff` in the same clone found every flow
 stage up to date by its key and ended in SIGNOFF PASS (28 passed), with
-every own check passing. The run with the release bars and `make handoff`
-are given below. What changed from the first layout of the mended RTL (run
+every own check passing. In the same clone the run with the release bars
+(`--release`) ended in SIGNOFF PASS (29 passed) and `make handoff` passed
+as a whole (LEF, SDC and model checks; doc/integration.rst, section 13).
+What changed from the first layout of the mended RTL (run
 034, not signed off) is in the two stages after routing:
 
 - Skew: run 034 read 80.7 ps over all core_clk sinks (limit 80). The
@@ -88,6 +90,11 @@ without the spares (9,544.8 with them), 3,501 hold cells, static drop
 ps, clock slew at TT 53.1 ps, DRC, LVS and routing clean. The power target
 of release 1.2 (at most 119.495 mW), which releases 1.2 and 1.3 missed, is
 met.
+
+Open: the surviving control mutant above (signoff/pending). Not done: a
+comparison of the pin positions with release 1.3's LEF, and a measure of
+how the 0.16 mW saved against run 034 splits between the hold cells taken
+out and the trim.
 
 ### Releases 1.0 to 1.2
 
