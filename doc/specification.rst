@@ -127,9 +127,10 @@ Throughput is one word, 32 symbols, in every cycle.
 -------------
 
 The phase model keeps one offset o_k and one slip state s_k (2 bits, the
-quarter turn at which the trace stands) for each trace and a flag seeded, all
-reset by the core reset to zero, and eight normalized weights n_k (section
-4.5), reset to 32. Its inputs are the phase estimates phi_k of the word, the
+quarter turn at which the trace stands) for each trace, the quarter frame F
+of the last accepted word (8 bits, section 4.3) and a flag seeded, all reset
+by the core reset to zero, and eight normalized weights n_k (section 4.5),
+reset to 32. Its inputs are the phase estimates phi_k of the word, the
 carrier enables, the weights w_k and the tracker shift ts, all from the
 register map (interface description 3.2). The common phase is not a register:
 each word's common phase C is the weighted mean of its eight traces, taken
@@ -179,21 +180,39 @@ every trace that has not slipped since its slip state was last taken, and
 the value that most enabled traces agree on is taken for all. A common move
 of any size between two accepted words is therefore followed, while a trace
 that leaves the others by a quarter turn neither moves the mean nor takes the
-others with it::
+others with it.
+
+Where two values have as many votes, the one that keeps the word's quarter
+frame nearest to the previous accepted word's wins. The quarter frame of a
+word is Cref + (A - s_r) * 2^14, which is its common phase C without the
+weighted deviation, and F holds its bits 15:8::
 
     q_k    = (((y_k + 2^13) >> 14) - s_k + s_r) mod 4
-    A      = the value of q_k held by the most traces whose carrier is
-             enabled, the lowest value on a tie
+    t      = ((Cref[15:8] - F + 32) mod 256) >> 6
+    p      = (s_r - t) mod 4
+    A      = p if no value of q_k is held by more enabled traces than p,
+             else the lowest of the values held by the most enabled traces
     dev_k  = wrap14(y_k)                            (unit 1/64 LSB)
     prod_k = n'_k * dev_k
+    end of the cycle:  F <= (Cref[15:8] + 64 * (A - s_r)) mod 256
+
+Here t is the number of whole quarter turns from F to Cref, rounded, and p
+is the value of A that leaves the quarter frame where it was. A tie comes
+from a slip when one carrier is enabled, or from slips of half the enabled
+traces. A slip of the reference trace moves Cref by a quarter turn and every
+other q_k the opposite way, so p follows the other traces. A slip of the
+other trace leaves Cref in place, so p stays with the reference.
 
 The reference trace has q_r = 0 and, unless CTRL changed in the cycle after
-entry, takes part in the agreement, so A is 0 unless more enabled traces
-agree on another value than on the reference's. With words in every cycle, a
-new slip stands out in the votes of three words before the trace's slip
-state takes it, and the agreement holds while the traces whose slips stand
-out are fewer than the others, or as many when the reference is not among
-them. The mean uses the same s_r as the vote.
+entry, takes part in the agreement. With words in every cycle, a new slip
+stands out in the votes of three words before the trace's slip state takes
+it. The agreement holds while the traces whose slips stand out are fewer
+than the others, and on a tie while Cref, apart from the slip, has moved by
+less than an eighth of a turn since the previous accepted word. A slip of
+any one enabled trace is therefore taken on that trace for every setting of
+CARRIER_EN. A tie in the first words after a gap over which the common phase
+moved by an eighth of a turn or more cannot be told from a slip, and goes
+to the frame. The mean uses the same s_r as the vote.
 
 4.4 P3: mean and residual
 -------------------------
@@ -227,7 +246,8 @@ Input                                           Cycle
 ==============================================  =========
 carrier enables that choose the reference       n
 o_k, carrier enables for the vote and clearing  n+1
-n_k, s_k                                        n+2
+n_k, s_k, F                                     n+2
+update of F                                     end of n+2
 update of o_k and s_k (P4)                      end of n+4
 ==============================================  =========
 
@@ -237,7 +257,7 @@ the extra cycle for its rounding shift, and with a tracker gain of 2^-ts that
 delay changes nothing that matters. The offset trackers follow
 the quarter-turn deviation e_k only, so they never absorb a slip.
 
-On a bubble, o_k, s_k and seeded hold.
+On a bubble, o_k, s_k, F and seeded hold.
 
 4.5 Weight normalization
 ------------------------

@@ -144,6 +144,7 @@ class PhaseModel:
         self.offset = [0] * TRACES
         self.slip_state = [0] * TRACES
         self.seeded = False
+        self.frame = 0
         self.p1 = None
         self.p2 = None
         self.p3 = None
@@ -181,8 +182,9 @@ class PhaseModel:
 
         # P2 quarter-turn agreement and weighting
         p2_next = None
+        frame_next = self.frame
         if self.p1 is not None:
-            y, r = self.p1
+            y, r, reference_phase = self.p1
 
             # The mean takes the reference's slip state read here for the
             # vote, not the one left a cycle later
@@ -193,7 +195,19 @@ class PhaseModel:
                     quarter = (((y[k] + (1 << 13)) >> 14) - self.slip_state[k]
                                + reference_state) % 4
                     votes[quarter] += 1
-            agreed = max(range(4), key=lambda quarter: (votes[quarter], -quarter))
+
+            # On a tie, the value that keeps the quarter frame nearest the
+            # previous accepted word's, else the lowest of the most votes
+            delta = ((reference_phase >> 8) - self.frame) & 0xFF
+            turn = ((delta + 32) >> 6) % 4
+            preferred = (reference_state - turn) % 4
+            most = max(votes)
+            if votes[preferred] == most:
+                agreed = preferred
+            else:
+                agreed = min(q for q in range(4) if votes[q] == most)
+            frame_next = ((reference_phase >> 8) + ((agreed - reference_state) << 6)) & 0xFF
+
             product = [(self.normalized[k] if enabled[k] else 0) * wrap(y[k], 14)
                        for k in range(TRACES)]
             p2_next = (y, product, agreed, reference_state)
@@ -203,19 +217,20 @@ class PhaseModel:
         seeded_next = self.seeded
         if phases is not None:
             r = config.reference_trace()
+            reference = ((phases[r] << 6) - self.offset[r]) & 0xFFFF
             if self.seeded:
-                reference = ((phases[r] << 6) - self.offset[r]) & 0xFFFF
                 y = [((phases[k] << 6) - self.offset[k] - reference) & 0xFFFF
                      for k in range(TRACES)]
-                p1_next = (y, r)
+                p1_next = (y, r, reference)
             else:
-                p1_next = ([0] * TRACES, r)
+                p1_next = ([0] * TRACES, r, reference)
                 offset_next = [((phases[k] - phases[r]) & 0x3FF) << 6 for k in range(TRACES)]
                 seeded_next = True
 
         self.offset = offset_next
         self.slip_state = slip_next
         self.seeded = seeded_next
+        self.frame = frame_next
         self.p3 = p3_next
         self.p2 = p2_next
         self.p1 = p1_next

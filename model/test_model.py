@@ -276,21 +276,31 @@ def phase_recursion(words, config):
     offset_after = []
     slip_after = []
     residual = []
+    frame = 0
     for m, phases in enumerate(words):
         if m == 0:
             offset_after.append([((phases[k] - phases[r]) & 0x3FF) << 6 for k in range(TRACES)])
             slip_after.append([0] * TRACES)
             residual.append([0] * TRACES)
+            frame = phases[r] // 4
             continue
         offset = offset_after[max(m - 4, 0)]
         slip = slip_after[max(m - 3, 0)]
         position = [(phases[k] << 6) - offset[k] for k in range(TRACES)]
         y = [(position[k] - position[r]) & 0xFFFF for k in range(TRACES)]
 
-        # Quarter turn held by most enabled traces, the lowest on a tie
+        # Quarter turn held by most enabled traces. On a tie, the one that
+        # keeps the quarter frame of the previous word, else the lowest.
         quarters = [(math.floor(y[k] / 2 ** 14 + 0.5) - slip[k] + slip[r]) % 4
                     for k in range(TRACES) if enabled[k]]
-        agreed = min(quarters, key=lambda quarter: (-quarters.count(quarter), quarter))
+        reference_high = (position[r] % 2 ** 16) // 2 ** 8
+        turn = math.floor(((reference_high - frame) % 256) / 64 + 0.5) % 4
+        keep = (slip[r] - turn) % 4
+        if quarters.count(keep) == max(quarters.count(quarter) for quarter in range(4)):
+            agreed = keep
+        else:
+            agreed = min(quarters, key=lambda quarter: (-quarters.count(quarter), quarter))
+        frame = (reference_high + 64 * (agreed - slip[r])) % 256
 
         total_product = sum(weight[k] * wrap(y[k], 14) for k in range(TRACES))
         mean = ((agreed - slip[r]) * 2 ** 14 + total_product // 256) % 2 ** 16
@@ -403,15 +413,28 @@ def test_agreement_with_slipped_traces():
                         for k in range(TRACES)]
             assert residual == expected, (slipped, quarters, residual, expected)
 
-    # Four against four takes the lower quarter turn counted from trace 0
-    turned = [(base[k] + 256 * (k >= 4)) % 1024 for k in range(TRACES)]
-    model = PhaseModel(config)
-    residual = [model.clock(phases) for phases in [base] * 6 + [turned] * 3 + [None, None]][-1]
-    assert residual == [wrap(clean[k] + 256 * (k >= 4), 10) for k in range(TRACES)]
-    turned = [(base[k] + 256 * (k < 4)) % 1024 for k in range(TRACES)]
-    model = PhaseModel(config)
-    residual = [model.clock(phases) for phases in [base] * 6 + [turned] * 3 + [None, None]][-1]
-    assert residual == [wrap(clean[k] - 256 * (k >= 4), 10) for k in range(TRACES)]
+    # Four against four: the four that moved slipped, whichever holds trace 0
+    for moved in (range(4, 8), range(0, 4), (0, 3, 4, 6)):
+        for quarters in (1, 3):
+            turned = [(base[k] + 256 * quarters * (k in moved)) % 1024 for k in range(TRACES)]
+            model = PhaseModel(config)
+            residual = [model.clock(phases)
+                        for phases in [base] * 6 + [turned] * 3 + [None, None]][-1]
+            assert residual == [wrap(clean[k] + 256 * quarters * (k in moved), 10)
+                                for k in range(TRACES)], (moved, quarters)
+
+    # One carrier alone: a slip of either of its traces stays on that trace
+    config_one = Config(carrier_en=0x4, track_shift=0)
+    clean_one = steady_residuals(config_one, base)
+    for slipped in (4, 5):
+        for quarters in (1, 2, 3):
+            turned = [(base[k] + 256 * quarters * (k == slipped)) % 1024 for k in range(TRACES)]
+            model = PhaseModel(config_one)
+            residual = [model.clock(phases)
+                        for phases in [base] * 6 + [turned] * 3 + [None, None]][-1]
+            for k in (4, 5):
+                assert residual[k] == wrap(clean_one[k] + 256 * quarters * (k == slipped), 10), \
+                    (slipped, quarters, residual)
 
 
 # Each slip turns the later words of its trace by whole quarter turns, on top

@@ -21,11 +21,11 @@ module phase_model (
   // ==========================================================================
 
   // 64 weight-bit rows and one constant row, reduced by 3:2 levels. The
-  // agreed quarter turn joins as one more row at level JOIN, because its vote
-  // is as deep as the first levels. The first SPLIT levels run in P2, the
-  // others in P3.
+  // agreed quarter turn joins as one more row at level JOIN, the last level
+  // of P2, because its vote and tie-break are as deep as the levels before.
+  // The first SPLIT levels run in P2, the others in P3.
   localparam int ROWS  = 65;
-  localparam int JOIN  = 7;
+  localparam int JOIN  = 8;
   localparam int SPLIT = 8;
 
   function automatic int rows_into(int level);
@@ -73,6 +73,8 @@ module phase_model (
   logic [127:0]          p1_y;
   logic [3:0]            p1_enable;
   logic [1:0]            p1_reference;
+  logic [7:0]            p1_reference_phase;
+  logic [7:0]            frame;
 
   logic                  p2_valid;
   logic [127:0]          p2_y_inverted;
@@ -140,10 +142,13 @@ module phase_model (
       p1_valid <= word_valid;
   end
 
+  // Bits 15:8 of Cref go on to the tie-break of P2. For the first word the
+  // offsets are still zero, so this is {phi_r, 6'b0} as well.
   always_ff @(posedge clk) begin
-    p1_y         <= seed ? 128'd0 : y;
-    p1_enable    <= carrier_en;
-    p1_reference <= reference;
+    p1_y               <= seed ? 128'd0 : y;
+    p1_enable          <= carrier_en;
+    p1_reference       <= reference;
+    p1_reference_phase <= x_reference[15:8];
   end
 
   always_ff @(posedge clk) begin
@@ -158,10 +163,19 @@ module phase_model (
   // ==========================================================================
 
   // Each enabled trace votes for its quarter turn from the reference, less
-  // its own slip state against the reference's, and the lowest quarter turn
-  // among the most votes wins. A trace that slipped long ago thus votes with
-  // the others, and only a slip newer than its state stands out.
+  // its own slip state against the reference's, and the value with the most
+  // votes wins. A trace that slipped long ago thus votes with the others, and
+  // only a slip newer than its state stands out. On a tie the value that
+  // keeps the word's quarter frame nearest the previous accepted word's wins
+  // (preferred), so that a slip of the reference itself is told from a slip
+  // of the trace it ties with; if the preferred value is not among the most
+  // votes, the lowest of them wins.
   logic [3:0] votes [4];
+  logic [3:0] most;
+  logic [1:0] lowest_most;
+  logic [7:0] frame_delta;
+  logic [1:0] turn;
+  logic [1:0] preferred;
   logic [1:0] agreed;
   logic [1:0] reference_state;
 
@@ -186,15 +200,39 @@ module phase_model (
     end
   end
 
+  // t, the whole quarter turns from the previous frame to Cref, rounded on
+  // bits 15:8, and the value p = s_r - t that keeps the frame where it was
   always_comb begin
-    if (votes[0] >= votes[1] && votes[0] >= votes[2] && votes[0] >= votes[3])
-      agreed = 2'd0;
-    else if (votes[1] >= votes[2] && votes[1] >= votes[3])
-      agreed = 2'd1;
-    else if (votes[2] >= votes[3])
-      agreed = 2'd2;
+    frame_delta = p1_reference_phase - frame;
+    turn        = frame_delta[7:6] + {1'b0, frame_delta[5]};
+    preferred   = reference_state - turn;
+  end
+
+  always_comb begin
+    for (int v = 0; v < 4; v++) begin
+      most[v] = 1'b1;
+      for (int u = 0; u < 4; u++)
+        if (u != v && votes[u] > votes[v])
+          most[v] = 1'b0;
+    end
+    if (most[0])
+      lowest_most = 2'd0;
+    else if (most[1])
+      lowest_most = 2'd1;
+    else if (most[2])
+      lowest_most = 2'd2;
     else
-      agreed = 2'd3;
+      lowest_most = 2'd3;
+    agreed = most[preferred] ? preferred : lowest_most;
+  end
+
+  // Bits 15:8 of the quarter frame F = Cref + (A - s_r) * 2^14 of the last
+  // accepted word
+  always_ff @(posedge clk) begin
+    if (rst)
+      frame <= 8'd0;
+    else if (p1_valid)
+      frame <= {p1_reference_phase[7:6] + agreed - reference_state, p1_reference_phase[5:0]};
   end
 
   // ==========================================================================
