@@ -77,7 +77,8 @@
       "+test=stress",
       "+test=weights",
       "+test=common_jump",
-      "+test=hreset_wait"
+      "+test=hreset_wait",
+      "+test=one_carrier"
     ]
   },
   "spec": "doc/specification.rst",

@@ -239,8 +239,46 @@ def jump_down(taps):
     return common_jump("jump_down", 2000, -170, 9202)
 
 
+# ---------------------------------------------------------------------------
+# One carrier: slips of either trace of the only enabled carrier
+# ---------------------------------------------------------------------------
+
+ONE_CARRIER_WORDS = 2000
+
+# Side 0 is the lower trace 2c, the reference of the word, and side 1 the
+# upper trace 2c+1, with the word at which each slip is injected
+ONE_CARRIER_SLIPS = [(0, 300, +1), (1, 550, -1), (0, 800, -1), (1, 1050, +1), (0, 1300, +1),
+                     (1, 1550, -1)]
+
+
+def one_carrier(carrier, taps):
+    setting = Config(carrier_en=1 << carrier)
+    preamble = preamble_for(setting, taps)
+    events = [Slip(2 * carrier + side, at(word, preamble), quarters)
+              for side, word, quarters in ONE_CARRIER_SLIPS]
+    return Case(f"one_carrier_{carrier}", framed([True] * ONE_CARRIER_WORDS, preamble), events,
+                clean_link(9301 + carrier), setting)
+
+
+def one_carrier_0(taps):
+    return one_carrier(0, taps)
+
+
+def one_carrier_1(taps):
+    return one_carrier(1, taps)
+
+
+def one_carrier_2(taps):
+    return one_carrier(2, taps)
+
+
+def one_carrier_3(taps):
+    return one_carrier(3, taps)
+
+
 CASES = [workload, bubbles, slips, noiseless, start_phase, config, carriers, restart, stress,
-         weights_ff, weights_80, weights_60, weights_below, weights_unequal, jump_up, jump_down]
+         weights_ff, weights_80, weights_60, weights_below, weights_unequal, jump_up, jump_down,
+         one_carrier_0, one_carrier_1, one_carrier_2, one_carrier_3]
 
 
 # ---------------------------------------------------------------------------
