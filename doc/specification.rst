@@ -660,8 +660,12 @@ Routing shifts the regions' arrivals by different amounts, so the skew over
 all sinks is measured again on the routed block. While it exceeds 77 ps
 there, the threshold stage after the ECO stage (flow/clock_trim.tcl) moves
 padding buffers on the latest sink's clock path from RVT to LVT, nearest the
-root first, keeping each move only if the skew falls. The flavors share one
-footprint and pin shapes, so no wire changes. The trim target leaves 3 ps of
+root first, keeping each move only if the skew falls. When no pad helps, it
+moves the LVT buffers between the region's gate and the latest sink to SLVT,
+nearest the sink first, by the same rule, because a leaf that the ECO stage
+splits for clock slew runs about 35 ps late behind its split buffer and has
+no pad on its path (run 036). The flavors share one footprint and pin
+shapes, so no wire changes. The trim target leaves 3 ps of
 the 80 ps limit for the power step that follows in the same stage, whose
 flop swaps change the clock pins' loads (0.1 ps of skew in run 034).
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trim.tcl  Clock padding buffers moved from RVT to LVT for the skew limit
+# clock_trim.tcl  Faster clock buffer flavors on the latest path for skew
 # ============================================================================
 
 # Run by power_recovery.tcl in a session of its own on the routed block
@@ -11,7 +11,11 @@
 # (clock_pad_*, placed by clock_balance.tcl) on the clock path of the latest
 # sink are tried one at a time, nearest the root first: each RVT pad is
 # swapped to its LVT twin, which has the same footprint and pins, and the
-# swap is kept if the spread falls, and undone otherwise. Writes one line a
+# swap is kept if the spread falls, and undone otherwise. The LVT buffers
+# between the region's gate and the latest sink are tried after the pads,
+# nearest the sink first, for their SLVT twins: a leaf that the ECO stage
+# split for slew runs late behind its split buffer and has no pad on its
+# path. Writes one line a
 # kept swap to TRIM_SWAPS: instance, old master, new master, and the spread
 # before and after in ps. A session that cannot measure the spread writes
 # nothing and stops with an error.
@@ -96,18 +100,59 @@ proc pads {pin} {
   return $chain
 }
 
+# The buffers from a clock pin back to its regional gate, nearest the pin
+# first, pads left out.
+proc leaf_buffers {pin} {
+  set chain {}
+  set iterm [sta::sta_to_db_pin $pin]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} break
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate getIoType] eq "INPUT" && [[$candidate getMTerm] getSigType] ni {POWER GROUND}} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} break
+    if {![string match *clock_pad_* [$inst getName]]} { lappend chain $inst }
+    set iterm $input
+  }
+  return $chain
+}
+
+# {instance new_master} for each swap to try on a sink's path
+proc candidates {pin} {
+  set list {}
+  foreach inst [pads $pin] {
+    set master [[$inst getMaster] getName]
+    if {[string match *_ASAP7_75t_R $master]} { lappend list [list $inst [regsub {_R$} $master _L]] }
+  }
+  foreach inst [leaf_buffers $pin] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF*_ASAP7_75t_L $master]} { lappend list [list $inst [regsub {_L$} $master _SL]] }
+  }
+  return $list
+}
+
 set channel [open $::env(TRIM_SWAPS) w]
 set tried {}
 lassign [spread] skew earliest latest latest_pin
 puts [format "clock trim: skew %.1f ps (%.1f to %.1f), target %.1f" $skew $earliest $latest $trim_target]
 for {set round 1} {$round <= $trim_rounds && $skew > $trim_target} {incr round} {
   set kept 0
-  foreach inst [pads $latest_pin] {
+  foreach candidate [candidates $latest_pin] {
+    lassign $candidate inst target
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {$name in $tried || ![string match *_ASAP7_75t_R $master]} continue
+    if {$name in $tried} continue
     lappend tried $name
-    set lvt [$db findMaster [regsub {_R$} $master _L]]
+    set lvt [$db findMaster $target]
     if {$lvt eq "NULL"} continue
     $inst swapMaster $lvt
     lassign [spread] new_skew new_earliest new_latest new_pin
