@@ -25,11 +25,13 @@ FLOW_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # This file itself is left out: only its cell lists reach the tools, and they
 # are keyed as text. flow/backend.mk holds the settings from the clock tree
 # on, so it is keyed into those stages alone and never reruns synthesis.
+# Synthesis reads only the file list of design_1_3.json, so the list is keyed
+# as text and the bench's entries in that file never rerun the flow.
 FLOW_RTL := $(shell cd $(FLOW_PROJECT) && python3 -c 'import json; print(" ".join(json.load(open("design_1_3.json"))["files"]))')
 
 flow_key = $(shell cd $(FLOW_PROJECT) && (echo '$(1)'; sha256sum $(2)) | sha256sum | cut -c1-16)
 
-FLOW_SYNTH_KEY     := $(call flow_key,$(shell yosys -V) $(FLOW_SYNTH_DONT_USE),design_1_3.json $(FLOW_RTL) constraints/func.sdc flow/config.mk)
+FLOW_SYNTH_KEY     := $(call flow_key,$(shell yosys -V) $(FLOW_SYNTH_DONT_USE) $(FLOW_RTL),$(FLOW_RTL) constraints/func.sdc flow/config.mk)
 FLOW_FLOORPLAN_KEY := $(call flow_key,$(FLOW_SYNTH_KEY) $(shell openroad -version) $(FLOW_DONT_USE),flow/macro_place.tcl flow/pin_place.tcl flow/power_grid.tcl flow/scan_swap.tcl)
 FLOW_PLACE_KEY     := $(call flow_key,$(FLOW_FLOORPLAN_KEY),flow/placement.tcl flow/port_registers.tcl flow/after_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
 FLOW_CTS_KEY       := $(call flow_key,$(FLOW_PLACE_KEY),flow/backend.mk flow/clock_trunk.tcl flow/clock_balance.tcl)
