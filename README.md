@@ -20,6 +20,23 @@ is doc/images/routed.png (run 030).
 
 ## Status
 
+### Release 1.5 (open): the quarter-turn tie-break
+
+The RTL on main breaks a tie in the quarter-turn agreement for the value
+that keeps the quarter frame of the previous accepted word (commit 7d34496,
+specification 4.3). In release 1.4 the lowest value won a tie, and the
+reference trace votes 0, so with one carrier enabled a slip of its lower
+trace was flagged on its upper trace and both traces' symbols stayed a
+quarter or half turn off. The bench run `one_carrier` (each carrier alone,
+slips on its lower and upper trace in turn) fails on release 1.4's RTL in
+both revisions and passes on main's, with every other bench run. The new
+layout of main's RTL (run 036, runs/036-release-1-5.rst) is not yet signed
+off: its first pass read 87.8 ps of core_clk skew (limit 80) after the ECO
+stage split a vit clock leaf for slew, and the threshold stage's trim now
+also moves LVT leaf buffers on the latest path to SLVT (commit 859b8d2).
+Until release 1.5 is signed off, release 1.4 below is the signed-off block,
+and its figures are not those of main's RTL.
+
 ### Release 1.4: the phase model and AHB reset mends, laid out
 
 Release 1.4 is signed off at commit 174564e (run 035,
