@@ -501,6 +501,18 @@ def test_injected_slips_decoded():
         assert sum(case.result.counters[:TRACES]) >= len(case.case.slips)
 
 
+def test_one_carrier_slips_on_their_trace():
+    for carrier in range(4):
+        case = outcome(f"one_carrier_{carrier}", TAPS)
+        assert case.accuracy >= 0.999, f"carrier {carrier}: accuracy {case.accuracy:.5f}"
+        flags = [(n, k) for n, flagged in enumerate(case.result.flag)
+                 for k in range(TRACES) if flagged[k]]
+        for slip in case.case.slips:
+            assert any(k == slip.trace and slip.step <= n <= slip.step + 2 for n, k in flags), \
+                (carrier, slip)
+        assert len(flags) == len(case.case.slips), (carrier, flags)
+
+
 # ---------------------------------------------------------------------------
 # Common jumps and clean links
 # ---------------------------------------------------------------------------
