@@ -76,9 +76,8 @@
       "+test=hreset",
       "+test=stress",
       "+test=weights",
-      "+test=common_jump",
-      "+test=hreset_wait",
-      "+test=one_carrier"
+      "+test=common_jump,one_carrier",
+      "+test=hreset_wait"
     ]
   },
   "spec": "doc/specification.rst",
