@@ -100,16 +100,19 @@ block drop, release 1.3 (run 032)           1.33% (8.4 mV)   1.08% (6.8 mV)
 left to the chip's grid, release 1.3        0.67% (4.2 mV)   0.92% (5.8 mV)
 block drop, release 1.4 (run 035)           1.10% (6.9 mV)   1.08% (6.8 mV)
 left to the chip's grid, release 1.4        0.90% (5.7 mV)   0.92% (5.8 mV)
+block drop, release 1.5 (run 036)           1.10% (6.9 mV)   1.08% (6.8 mV)
+left to the chip's grid, release 1.5        0.90% (5.7 mV)   0.92% (5.8 mV)
 ==========================================  ===============  ===============
 
 A chip grid must be sized to the share of the block it carries, so with
-release 1.2 or 1.3 the VDD share is 4.2 mV, and with release 1.4 5.7 mV.
-The worst points of run 035 are the east survivor pair, g_survivor[2] on
-VDD at (121.36, 113.33) um and g_survivor[3] on VSS at (121.36, 83.33) um,
-as in the first layout of the mended RTL (run 034, the same drops). The
+release 1.2 or 1.3 the VDD share is 4.2 mV, and with releases 1.4 and 1.5
+5.7 mV. The worst points of runs 035 and 036 are the east survivor pair,
+g_survivor[2] on VDD at (121.36, 113.33) um and g_survivor[3] on VSS at
+(121.36, 83.33) um, as in the first layout of the mended RTL (run 034, the
+same drops). The
 worst points of run 032 were not kept. The chip's grid must hold its drop
 at the M7 straps, with all four copies drawing the current of section 8,
-within the share that the block leaves. The drop map of run 035 is
+within the share that the block leaves. The drop map of run 036 is
 doc/images/ir-vdd.png.
 
 4 Clocks
@@ -142,36 +145,35 @@ flops, the reference of the port budgets (section 5). Each flop counts
 midway between its early and late arrival with the 5% derates. Earliest is
 the earliest early arrival and insertion the latest late arrival at any flop
 or register-file clock pin. All count from the clock port. The figures were
-measured by ``make handoff`` on the run 035 database (release 1.4), with the source SDC
+measured by ``make handoff`` on the run 036 database (release 1.5), with the source SDC
 read as sign-off reads it, one corner a session, and are given in ps in the
 following table.
 
 ========  ======  =====  ========  ============  =========
 Clock     Corner  Sinks  Earliest  Mean arrival  Insertion
 ========  ======  =====  ========  ============  =========
-core_clk  SS      6740   213.1     261.3         316.4
-core_clk  TT      6740   160.2     195.0         237.9
-core_clk  FF      6740   128.0     158.9         197.6
-hclk      SS      90     273.0     297.1         322.3
-hclk      TT      90     191.7     208.7         226.5
-hclk      FF      90     145.3     158.5         172.1
+core_clk  SS      6756   214.0     262.3         319.8
+core_clk  TT      6756   159.7     196.1         243.3
+core_clk  FF      6756   127.6     159.9         202.7
+hclk      SS      90     271.4     294.3         317.4
+hclk      TT      90     190.7     206.4         222.3
+hclk      FF      90     144.8     156.4         168.1
 ========  ======  =====  ========  ============  =========
 
 In shift, scan_clk gives the registers of each port the same earliest, mean
 and latest arrival as the functional clock of that port, and its mean over
-both trees is 261.8 ps at SS, 195.2 ps at TT and 158.9 ps at FF. The latest
-sink is the capture register ``u_slip_counters/slip_capture[24]`` at SS and
-the survivor register ``u_datapath/u_viterbi/g_acs[6].u_acs/survivor[2]`` at
-TT and FF.
+both trees is 262.7 ps at SS, 196.2 ps at TT and 159.8 ps at FF. The latest
+sink is the survivor register
+``u_datapath/u_viterbi/g_acs[6].u_acs/survivor[4]`` at every corner.
 
-The core_clk port registers lie within 30.2 ps of their clock's mean at
+The core_clk port registers lie within 24.0 ps of their clock's mean at
 every corner, against the sign-off limit of 50 ps, and the hclk port
-registers within 2.6 ps (run 035, sign-off clocks check); the scan_clk port
-registers lie within 37.9 ps of their mean (limit 500 ps). The core_clk
-skew over all sinks at SS is 71.6 ps (run 035; 76.2 ps in release 1.2), and
+registers within 1.1 ps (run 036, sign-off clocks check); the scan_clk port
+registers lie within 32.5 ps of their mean (limit 500 ps). The core_clk
+skew over all sinks at SS is 74.0 ps (run 036; 76.2 ps in release 1.2), and
 the latency of each region is given in the trunk plan. Release 1.2's
 figures (run 030) were 311.7 ps of core_clk insertion at SS and a mean of
-262.5 ps, and hclk's mean 271.1 ps: the hclk tree is now 26 ps later at SS
+262.5 ps, and hclk's mean 271.1 ps: the hclk tree is now 23 ps later at SS
 against core_clk's mean, which the chip's balance of its two clocks takes in.
 
 4.3 Scan clock at the two ports
@@ -182,7 +184,7 @@ and its synchronizers) are timed within scan_clk with the same edge at both
 ports, so skew between the two ports comes off their slack. A core_clk port
 that is late takes the skew from the hold slack of the paths from the hclk
 tree to the core_clk tree, and an early one from the hold slack of the other
-direction. The worst slack of these paths on the run 035 database, measured
+direction. The worst slack of these paths on the run 036 database, measured
 by ``make handoff`` with constraints/shift.sdc one corner a session, is given
 in ps in the following table. It includes the 8 ps hold uncertainty of the
 SDC.
@@ -190,14 +192,15 @@ SDC.
 ======  ======================  ======================  ============
 Corner  Hold, hclk to core_clk  Hold, core_clk to hclk  Setup, least
 ======  ======================  ======================  ============
-SS      132.1                   42.9                    9063.7
-TT      78.3                    28.0                    9343.9
-FF      44.1                    20.6                    9494.1
+SS      133.0                   53.2                    9073.5
+TT      76.6                    39.0                    9363.8
+FF      43.0                    33.1                    9523.7
 ======  ======================  ======================  ============
 
 The chip balances its two scan clock paths so that scan_clk reaches the
-core_clk port at most 44.0 ps after and at most 20.6 ps before the hclk port.
-FF binds in both directions. On the run 030 database (release 1.2) the
+core_clk port at most 43.0 ps after and at most 33.1 ps before the hclk port.
+FF binds in both directions. On the run 035 database (release 1.4) the
+figures were 44.0 ps and 20.6 ps. On the run 030 database (release 1.2) the
 figures were 36.9 ps and 33.6 ps, on the run 026 database (release 1.1)
 22.2 ps and 22.2 ps, on the run 025 database 30.7 ps and 33.8 ps, and on
 the run 023 database 8.2 ps and 26.9 ps; the flow's hold repair covers the
@@ -313,23 +316,23 @@ the chip's scan clock mux (section 4.3).
 
 The power of one copy on the sustained workload of the sign-off testbench
 (test=workload, a word in each core_clk cycle) at SS, 0.63 V and 100 C, is
-given in the following table (run 035, release 1.4; run 022, release 1.0,
+given in the following table (run 036, release 1.5; run 022, release 1.0,
 for comparison).
 
 ==========================================  ==========  ==========
 Part                                        Release     Release
-                                            1.4 (mW)    1.0 (mW)
+                                            1.5 (mW)    1.0 (mW)
 ==========================================  ==========  ==========
 register files, 14 x 6.9                    96.9        96.8
-sequential cells                            8.7         9.4
-combinational cells                         8.9         10.9
+sequential cells                            8.8         9.4
+combinational cells                         9.0         10.9
 clock network                               4.2         3.9
-total                                       118.8       121.1
-leakage, included above                     2.2         2.3
+total                                       118.9       121.1
+leakage, included above                     2.3         2.3
 ==========================================  ==========  ==========
 
-The total of release 1.4 is 188.5 mA at 0.63 V for one copy, and four
-copies take 475.0 mW and 754 mA. The activity comes from a simulation without cell delays, so
+The total of release 1.5 is 188.7 mA at 0.63 V for one copy, and four
+copies take 475.6 mW and 755 mA. The activity comes from a simulation without cell delays, so
 glitch power is not included. The register files' share is an estimate
 (section 10).
 
@@ -499,9 +502,11 @@ setup +26.78 ps and hold +24.18 ps in func at SS, hold +11.21 ps at FF), and
 on the run 026 database of release 1.1 (setup +28.41 ps and hold
 +34.53 ps in func at SS, hold +8.41 ps at FF) and the run 030 database of
 release 1.2 too (setup +28.12 ps and hold +29.84 ps in func at SS, hold
-+10.28 ps at FF), and the run 035 database of release 1.4 (setup +13.45 ps
++10.28 ps at FF), the run 035 database of release 1.4 (setup +13.45 ps
 and hold +37.57 ps in func at SS, hold +15.16 ps at FF and +11.28 ps in
-shift at SS).
+shift at SS), and the run 036 database of release 1.5 (setup +4.44 ps and
+hold +31.92 ps in func at SS, hold +11.49 ps at FF and +28.50 ps in shift
+at SS).
 
 Run 023:
 
@@ -540,9 +545,10 @@ model check passes at SS, TT and FF, and ``make handoff`` passes as a whole
 (build/handoff, 11 minutes at two jobs of two threads). On the run 026
 database of release 1.1 the model check and ``make handoff`` pass as well
 (20 minutes, beside the run with the release bars), and on the run 030
-database of release 1.2 (12 minutes, beside both sign-off runs), and on
+database of release 1.2 (12 minutes, beside both sign-off runs), on
 the run 035 database of release 1.4 (11 minutes, beside the run with the
-release bars).
+release bars), and on the run 036 database of release 1.5 (11 minutes,
+beside the whole sign-off run).
 
 12 Revision 1.3
 ===============
@@ -613,3 +619,33 @@ M7), the ports, the modes and the constraints' budgets. The LEF's MD5 sum
 is 3e14a6cdd3b04e2bee6224686b1e257a, not release 1.2's, since the
 obstructions follow the new routing; whether every pin stands where it
 stood was not compared.
+
+14 Release 1.5
+==============
+
+Release 1.5 is a new layout of release 1.4's RTL with the tie-break of
+specification 4.3 (run 036). Every layer and the GDS, netlist, SPEF, timing
+models and stand-alone SDC are new, and ``make handoff`` writes them from
+its 7_pwr database. What an integrator sees change against release 1.4:
+
+- With one carrier enabled, a slip of either of its traces is flagged on
+  that trace and undone, and with any setting of CARRIER_EN a slip of any
+  one enabled trace is found on that trace while words flow (specification
+  4.3). In release 1.4 a slip of the lower trace of a lone carrier was
+  flagged on the upper trace and left both traces rotated.
+- The ID register reads 0x4E430208, as in releases 1.3 and 1.4: software
+  cannot tell release 1.5 from them by it.
+- Pins: the 1,241 pins keep their edges, layers and count, but 1,164 of
+  them stand elsewhere along their edge than in release 1.4 (median
+  2.5 um, at most 26.0 um at out_data[24]), because pin placement follows
+  the cell placement. A chip floorplan that routes to release 1.4's pins
+  must take the new LEF (MD5 sum 705eb880a10cf8eb9f24fe06aca49d04).
+- Clock arrival: section 4.2 gives run 036's figures; core_clk's mean at SS
+  is 262.3 ps (261.3 ps in release 1.4) and hclk's 294.3 ps (297.1 ps). The
+  scan clock balance of section 4.3 reads 43.0 ps after and 33.1 ps before.
+- Power at SS on the sustained workload is 118.89 mW (118.76 mW in release
+  1.4), and the static drop 1.10% on VDD and 1.08% on VSS, at the same
+  survivor memories (section 3.2).
+
+What stays: the outline, the supply pins (35 shapes each of VDD and VSS on
+M7), the ports, the modes and the constraints' budgets.

@@ -75,6 +75,11 @@ Run  Change                                Stage         WNS     TNS      Hold  
 034  false path, SIGNOFF OPEN (skew)       sign-off      +16.4   0        +19.0  0            0    13,434
 035  release 1.4, 5811068, FAIL (plan)     sign-off      +13.4   0        +11.3  0            0    13,290
 035  release 1.4, 174564e, SIGNOFF PASS    sign-off      +13.4   0        +11.3  0            0    13,290
+036  tie-break, placed (ideal clocks)      placement     -41.4   -1,213   \-     \-           \-   \-
+036  tie-break, 6_final                    routed        +23.0   0        +12.3  \-           0    \-
+036  7_pwr, no leaf trim (skew 87.8)       own check     \-      \-       \-     \-           \-   \-
+036  release 1.5, 51e2909, FAIL (runs)     sign-off      +4.4    0        +11.5  0            0    13,321
+036  release 1.5, 027f1cd, SIGNOFF PASS    sign-off      +4.4    0        +11.5  0            0    13,321
 ===  ====================================  ============  ======  =======  =====  ===========  ===  ==========
 
 Placement figures use ideal clocks and placement parasitics, and overflow
