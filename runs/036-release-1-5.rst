@@ -203,3 +203,17 @@ recovered. The LEF keeps its 1,241 pins on the same edges and layers, but
 MD5 sum is 705eb880a10cf8eb9f24fe06aca49d04. The picture of the routed
 block is doc/images/routed-036.png, and doc/images/ir-vdd.png is drawn from
 this run's sign-off folder.
+
+6 Release bars
+==============
+
+In the same clone at 027f1cd, after the whole run, ``signoff run
+signoff/nenagh_csc_1_3.toml --release -j 8 --out build/signoff/release``
+(21:08 to 21:27) ended
+
+::
+
+  SIGNOFF PASS nenagh_csc_1_3: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The lock check is not applicable in the clone, which has no locked limits
+beside it; in the development tree ``signoff lock`` passes.

@@ -10,32 +10,77 @@ rotated back into their quadrant, with a slip flag per trace. It runs at
 of 114 cycles. A 32-bit AHB-Lite slave holds the weights, thresholds,
 smoother coefficients and slip counters.
 
-![Routed layout](doc/images/routed-035.png)
+![Routed layout](doc/images/routed-036.png)
 
-The picture shows the routed block of run 035 (release 1.4): 191.7 by
+The picture shows the routed block of run 036 (release 1.5): 191.7 by
 128.5 um, the eight symbol memories in three columns in the east third and
 the survivor and trace-store memories in two facing columns in the middle.
-Its static drop map is doc/images/ir-vdd.png (run 035). Release 1.2's block
-is doc/images/routed.png (run 030).
+Its static drop map is doc/images/ir-vdd.png (run 036). Release 1.4's block
+is doc/images/routed-035.png (run 035), and release 1.2's
+doc/images/routed.png (run 030).
 
 ## Status
 
-### Release 1.5 (open): the quarter-turn tie-break
+### Release 1.5: the quarter-turn tie-break, laid out
 
-The RTL on main breaks a tie in the quarter-turn agreement for the value
-that keeps the quarter frame of the previous accepted word (commit 7d34496,
-specification 4.3). In release 1.4 the lowest value won a tie, and the
-reference trace votes 0, so with one carrier enabled a slip of its lower
-trace was flagged on its upper trace and both traces' symbols stayed a
-quarter or half turn off. The bench run `one_carrier` (each carrier alone,
-slips on its lower and upper trace in turn) fails on release 1.4's RTL in
-both revisions and passes on main's, with every other bench run. The new
-layout of main's RTL (run 036, runs/036-release-1-5.rst) is not yet signed
-off: its first pass read 87.8 ps of core_clk skew (limit 80) after the ECO
-stage split a vit clock leaf for slew, and the threshold stage's trim now
-also moves LVT leaf buffers on the latest path to SLVT (commit 859b8d2).
-Until release 1.5 is signed off, release 1.4 below is the signed-off block,
-and its figures are not those of main's RTL.
+Release 1.5 is signed off at commit 027f1cd (run 036,
+runs/036-release-1-5.rst). It is release 1.4's RTL with one mend that both
+revisions share (commit 7d34496): a tie in the quarter-turn agreement goes
+to the value that keeps the quarter frame of the previous accepted word,
+and the lowest of the most votes wins only when that value is not among
+them (specification 4.3). In release 1.4 the lowest value won every tie,
+and the reference trace votes 0, so with one carrier enabled a slip of its
+lower trace was flagged on its upper trace and both traces' symbols stayed
+a quarter or half turn off. The specification (4.1, 4.3, 4.4), the
+reference model, its self-test and its cases follow the rule. The bench
+run `one_carrier` (each carrier alone, words in every cycle on a clean
+link, slips on its lower and upper trace in turn, the lower first) fails on
+release 1.4's RTL (4051c68) in both revisions and passes on this one, as do
+`weights`, `common_jump` and `hreset_wait` and every other bench run. The
+ID register still reads version 0x02, so software cannot tell release 1.5
+from 1.3 or 1.4 by it.
+
+The layout is new (`make signoff` from a fresh clone with an empty build
+and home folder, 8 threads). Two changes were needed on the way:
+
+- Skew: the ECO stage split a vit clock leaf for clock slew, which put
+  five survivor flops 35 ps behind their leaf driver, and the core_clk skew
+  read 87.8 ps (limit 80). The threshold stage's trim now moves LVT buffers
+  between a region's gate and the latest sink to SLVT when no RVT pad on
+  the path helps (flow/clock_trim.tcl, specification 10.3): two buffers,
+  and the skew reads 74.0 ps.
+- Bench list: `one_carrier` runs after `common_jump` in one entry, since
+  sign-off's design check allows 12 runs, and synthesis is keyed on the
+  file list of design_1_3.json rather than the whole file (flow/flow.mk).
+
+The first whole sign-off run at 51e2909 ended in SIGNOFF FAIL on the design
+check alone (13 bench runs). At 027f1cd, with every flow stage up to date by
+its key, the whole sign-off run ended in SIGNOFF PASS (28 passed), the run
+with the release bars (`--release`) in SIGNOFF PASS (29 passed), and `make
+handoff` passed (LEF, SDC and model checks). Every own check passed on the
+routed block (clock report, SLVT share, trunk check, port distance, spares,
+scan clocks, scan shift, four-state reset).
+
+Figures of release 1.5 (sign-off at SS unless stated): setup +4.4 ps,
+hold +11.5 ps (FF), power 118.89 mW, standard-cell area 9,500.2 um2
+without the spares (9,575.2 with them), 3,494 hold cells, static drop
+1.10% on VDD and 1.08% on VSS, core_clk insertion 319.8 ps and skew
+74.0 ps, clock slew at TT 51.8 ps, DRC, LVS and routing clean. Power is
+0.13 mW above release 1.4 (118.76 mW) and within release 1.2's bound of
+119.495 mW. 0.10 mW of the rise is in the sequential cells, where the
+threshold stage kept 6,202 scan flops on RVT against 6,270; how the rest
+splits was not measured, and none of it was recovered.
+
+What an integrator sees change besides the function: 1,164 of the 1,241
+signal pins stand elsewhere on their edges than in release 1.4 (by 2.5 um
+at the median and 26.0 um at most, out_data[24]), since pin placement
+follows the new placement. Edges, layers, pin count and supply pins are
+unchanged (doc/integration.rst, section 14).
+
+Open: control mutant 111 of the weight normalizer still survives
+(signoff/pending). Not done: power recovery of the 0.13 mW, and a form of
+the agreement with the votes taken less s_r, which is shorter and passed
+the bench but was not laid out.
 
 ### Release 1.4: the phase model and AHB reset mends, laid out
 
@@ -214,32 +259,33 @@ stated, and the hold-cell and area targets are those of releases 1.1 and
 ECO stage: release 1.0 from run 023 (commit 205566e), release 1.1 from run
 026 (commit d6ef646), release 1.2 from run 030 (commit 67b6c73), and release
 1.3 on its metal-only change (8_metal) from run 032 (commit f99f68c), whose
-rebuilt 1.2 base gave run 030's figures, and release 1.4 after the
-threshold stage (7_pwr) from run 035 (commit 174564e).
+rebuilt 1.2 base gave run 030's figures, release 1.4 after the
+threshold stage (7_pwr) from run 035 (commit 174564e), and release 1.5
+after the threshold stage from run 036 (commit 027f1cd).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Source |
-|---|---|---|---|---|---|---|---|
-| Throughput | 32 symbols per cycle | 32 | 32 | 32 | 32 | 32 | sign-off bench |
-| Latency, constant | at most 136 cycles | 114 in every run | 114 in every run | 114 in every run | 114 in every run | 114 in every run | sign-off bench |
-| Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 | 61,389 | 61,389 | 61,644 (42 spares in use) | 61,996 | sign-off size |
-| Hold cells | at most 5,500 | 10,951 | 5,300 | 5,289 | 5,289 | 3,501 | scripts/cell_area.tcl |
-| Standard-cell area, spares apart | at most 9,650 um2 | 10,034.7 um2 | 9,670.6 um2, missed | 9,632.2 um2 (9,707.3 with spares) | 9,632.2 um2 (9,707.3 with spares) | 9,469.7 um2 (9,544.8 with spares) | sign-off placement, scripts/cell_area.tcl |
-| Utilization, routed | - | 58.2% | 56.7% | 56.8% | 56.8% | 56.1% | sign-off placement |
-| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +28.4 ps (func, SS) | +28.1 ps (func, SS) | +28.1 ps (func, SS) | +13.4 ps (func, SS) | sign-off slack |
-| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +8.4 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.3 ps (shift, SS) | sign-off slack |
-| core_clk insertion | at most 350 ps | 317.4 ps | 296.7 ps | 311.7 ps | 311.7 ps | 316.4 ps | clock_report |
-| core_clk skew | at most 80 ps | 68.5 ps | 58.1 ps | 76.2 ps | 76.2 ps | 71.6 ps | clock_report |
-| Four regional gates at the trunk taps | ctl, phm, vit, sym | as built | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | clock_report |
-| Flops behind a regional gate | at least 90% | 99.6% | 99.6% | 99.6% | 99.6% | 99.6% | clock_report |
-| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +158.2 ps (phm, SS) | +175.0 ps (phm, SS) | +175.0 ps (phm, SS) | +179.2 ps (phm, SS) | clock_report |
-| SLVT cells | at most 28% | 0.3% | 0.6% | 0.6% | 0.6% | 0.4% | vt_share |
-| Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | 1.10% and 1.08% | 1.33% and 1.08% | 1.33% and 1.08% | 1.10% and 1.08% | sign-off ir |
-| Slew, Liberty and SDC limits | met | met | met (280 ps of 320 at most) | met (268 ps of 320 at most) | met (268 ps of 320 at most) | met (277 ps of 320 at most) | sign-off electrical |
-| Clock slew at TT | at most 60 ps | 57.2 ps | 41.6 ps | 56.5 ps | 56.5 ps | 53.1 ps | sign-off clocks |
-| Port registers from their pin's edge | within 20 um | 6.2 um at most | 7.6 um at most | 7.0 um at most | 7.0 um at most | 6.1 um at most | port_distance |
-| Spare cells within reach of every row point | 20 um | - | - | 17.5 um | 17.5 um | 17.6 um | spare_check |
-| Power, sustained workload, SS | must not rise; 1.2: at most 119.49 mW plus spare leakage | 121.1 mW | 119.5 mW | 119.67 mW, missed | 119.675 mW, missed | 118.76 mW, met | sign-off power |
-| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | sign-off drc, lvs, routing |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 | Source |
+|---|---|---|---|---|---|---|---|---|
+| Throughput | 32 symbols per cycle | 32 | 32 | 32 | 32 | 32 | 32 | sign-off bench |
+| Latency, constant | at most 136 cycles | 114 in every run | 114 in every run | 114 in every run | 114 in every run | 114 in every run | 114 in every run | sign-off bench |
+| Cells (logic, buffers and ties aside) | about 50,000, at most 150,000 | 61,389 | 61,389 | 61,389 | 61,644 (42 spares in use) | 61,996 | 61,702 | sign-off size |
+| Hold cells | at most 5,500 | 10,951 | 5,300 | 5,289 | 5,289 | 3,501 | 3,494 | scripts/cell_area.tcl |
+| Standard-cell area, spares apart | at most 9,650 um2 | 10,034.7 um2 | 9,670.6 um2, missed | 9,632.2 um2 (9,707.3 with spares) | 9,632.2 um2 (9,707.3 with spares) | 9,469.7 um2 (9,544.8 with spares) | 9,500.2 um2 (9,575.2 with spares) | sign-off placement, scripts/cell_area.tcl |
+| Utilization, routed | - | 58.2% | 56.7% | 56.8% | 56.8% | 56.1% | 56.3% | sign-off placement |
+| Setup, both modes, SS, TT and FF | met | +6.8 ps (func, SS) | +28.4 ps (func, SS) | +28.1 ps (func, SS) | +28.1 ps (func, SS) | +13.4 ps (func, SS) | +4.4 ps (func, SS) | sign-off slack |
+| Hold, both modes, SS, TT and FF | met | +6.5 ps (TT) | +8.4 ps (FF) | +10.3 ps (FF) | +10.3 ps (FF) | +11.3 ps (shift, SS) | +11.5 ps (FF) | sign-off slack |
+| core_clk insertion | at most 350 ps | 317.4 ps | 296.7 ps | 311.7 ps | 311.7 ps | 316.4 ps | 319.8 ps | clock_report |
+| core_clk skew | at most 80 ps | 68.5 ps | 58.1 ps | 76.2 ps | 76.2 ps | 71.6 ps | 74.0 ps | clock_report |
+| Four regional gates at the trunk taps | ctl, phm, vit, sym | as built | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | as built, doc/trunk_plan.rst | clock_report |
+| Flops behind a regional gate | at least 90% | 99.6% | 99.6% | 99.6% | 99.6% | 99.6% | 99.6% | clock_report |
+| Regional gate enables meet setup, SS and FF | met | +185.0 ps (phm, SS) | +158.2 ps (phm, SS) | +175.0 ps (phm, SS) | +175.0 ps (phm, SS) | +179.2 ps (phm, SS) | +142.3 ps (phm, SS) | clock_report |
+| SLVT cells | at most 28% | 0.3% | 0.6% | 0.6% | 0.6% | 0.4% | 1.3% | vt_share |
+| Static IR drop, VDD and VSS | at most 2% | 1.10% and 1.08% | 1.10% and 1.08% | 1.33% and 1.08% | 1.33% and 1.08% | 1.10% and 1.08% | 1.10% and 1.08% | sign-off ir |
+| Slew, Liberty and SDC limits | met | met | met (280 ps of 320 at most) | met (268 ps of 320 at most) | met (268 ps of 320 at most) | met (277 ps of 320 at most) | met (301 ps of 320 at most) | sign-off electrical |
+| Clock slew at TT | at most 60 ps | 57.2 ps | 41.6 ps | 56.5 ps | 56.5 ps | 53.1 ps | 51.8 ps | sign-off clocks |
+| Port registers from their pin's edge | within 20 um | 6.2 um at most | 7.6 um at most | 7.0 um at most | 7.0 um at most | 6.1 um at most | 7.4 um at most | port_distance |
+| Spare cells within reach of every row point | 20 um | - | - | 17.5 um | 17.5 um | 17.6 um | 17.5 um | spare_check |
+| Power, sustained workload, SS | must not rise; 1.2: at most 119.49 mW plus spare leakage | 121.1 mW | 119.5 mW | 119.67 mW, missed | 119.675 mW, missed | 118.76 mW, met | 118.89 mW, met | sign-off power |
+| DRC, LVS, routing | clean | clean | clean | clean | clean | clean | clean | sign-off drc, lvs, routing |
 
 ## Sign-off
 
