@@ -343,7 +343,7 @@ when they are missing.
 | `make ir-map` | draws doc/images/ir-vdd.png from the last whole sign-off run |
 | `make handoff` | hand-off views into build/handoff, each checked (below) |
 | `make spare-check` | spare cell content, regions and reach on a database |
-| `make power-eco` | the threshold stage on the routed block (pwr results, 7_pwr), the last before sign-off: clock padding buffers to LVT while the core_clk skew exceeds 77 ps (runs/035), then scan flops with slack from LVT to RVT (runs/033) |
+| `make power-eco` | the threshold stage on the routed block (pwr results, 7_pwr), the last before sign-off: clock padding buffers to LVT, then leaf buffers on the latest path to SLVT, while the core_clk skew exceeds 77 ps (runs/035 and 036), then scan flops with slack from LVT to RVT (runs/033) |
 
 `make handoff` builds, from the routed database after the threshold stage (7_pwr):
 
